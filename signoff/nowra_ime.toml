@@ -1,0 +1,43 @@
+# ============================================================================
+# nowra_ime.toml
+# Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/nowra_ime.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/nowra_ime.synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Macros
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, so the RTL only ties the scan outputs low"
+
+# Power
+
+[power]
+mode     = "func"
+workload = "test=workload"
