@@ -38,12 +38,12 @@ the clock is in hand.
 
 The clocks below are listed with their periods by mode.
 
-============  ==========================  ===========  ===========
-Clock         Domain                      ``func``     ``shift``
-============  ==========================  ===========  ===========
-``clk``       core                        0.943 ns     10 ns
-``ring_clk``  register ring, asynchronous 5.0 ns       10 ns
-============  ==========================  ===========  ===========
+============  ==============================  ===========  ===========
+Clock         Domain                          ``func``     ``shift``
+============  ==============================  ===========  ===========
+``clk``       core                            0.943 ns     10 ns
+``ring_clk``  register ring, asynchronous     5.0 ns       10 ns
+============  ==============================  ===========  ===========
 
 2.2 Modes
 ---------
@@ -373,14 +373,14 @@ after the edge that registers the reference's last read address, provided that
 
 The registers below sit in the ring node and are reached by ring packets.
 
-=======  ==========  ======  =======  ===============================================
-Address  Name        Access  Default  Content
-=======  ==========  ======  =======  ===============================================
-0        ``WEIGHT``  RW      4        vector-cost weight, 8 bits
-1        ``CONTROL`` RW      1        bit 0: enable; bits 7:1 read as zero
-2        ``STATUS``  RO      0        completed references, modulo 256
-3        reserved    RO      0        reads as zero
-=======  ==========  ======  =======  ===============================================
+=======  ===========  ======  =======  ===============================================
+Address  Name         Access  Default  Content
+=======  ===========  ======  =======  ===============================================
+0        ``WEIGHT``   RW      4        vector-cost weight, 8 bits
+1        ``CONTROL``  RW      1        bit 0 is the enable, bits 7 to 1 read as zero
+2        ``STATUS``   RO      0        completed references, modulo 256
+3        reserved     RO      0        reads as zero
+=======  ===========  ======  =======  ===============================================
 
 A reference is completed when its result transfers. Clearing the enable bit
 lets the running reference finish and stops new ones from starting.
@@ -395,8 +395,8 @@ write updates the register and returns its new value. A write to a read-only
 address changes nothing and returns the register's value. Every other request
 passes with its hop count decreased by one. A reply passes every node
 unchanged, whatever its hop count, and only the ring controller consumes it.
-The node holds packets in a two-entry buffer, so both ready outputs are
-registered, and it keeps their order.
+The node holds packets in a two-entry buffer, so ``ring_in_ready`` and
+``ring_out_valid`` come from registers, and it keeps their order.
 
 7.3 Crossing between the clocks
 -------------------------------
@@ -443,3 +443,321 @@ from ``scan_en``) sit on the row engines, the cost accumulators and each SRAM
 clock. The reset synchronizers are bypassed by ``scan_mode``. The scan ports
 stand in the RTL, with ``scan_out`` and ``scan_ring_out`` tied low until the
 chains are stitched after placement.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is a 3:2 rectangle sized for a utilization of 52%, with standard
+cells and macros counted over the core at the start of placement. The outline
+rests on the estimate below. At RTL freeze the synthesized cell area replaces
+the standard cell line and the outline is derived again.
+
+========================================  ============  ================
+Item                                      Count         Area
+========================================  ============  ================
+``fakeram7_64x256``, 33.25 x 46.8 um      18            28,010 um2
+Standard cells, about 0.14 um2 each       about 50,000  about 7,000 um2
+Cells and macros                                        about 35,010 um2
+========================================  ============  ================
+
+At 52% the core needs 35,010 / 0.52 = about 67,300 um2. A 3:2 rectangle of
+that area is ``sqrt(1.5 x 67,300)`` = about 318 um wide and 212 um high.
+
+9.2 Macros
+----------
+
+The signal and supply pins of ``fakeram7_64x256`` lie on one 46.8 um edge on
+M4, and M1 to M4 are blocked over the macro. M5 and M7 run vertically, so M6 is
+the only layer on which a route can cross a column of macros. The macros
+therefore stand with the pin edge vertical, in four columns of four, and every
+column turns its pins towards a channel.
+
+The two columns at each side face each other across a channel of about 20 um,
+so a side takes 2 x 33.25 + 20 = 86.5 um and the centre region between the
+sides is 318 - 2 x 86.5 = 145 um wide. Four stacked macros take 187.2 um of
+the 212 um height. The placement of the macros is given below. In ``R0`` the
+pins are on the west edge of the macro and in ``MY`` on the east edge.
+
+==================  ===========  =========  ==============================================
+Column              Orientation  Pins face  Macros
+==================  ===========  =========  ==============================================
+West outer          ``MY``       east       window store, half 0
+West inner          ``R0``       west       window store, half 0
+East inner          ``MY``       east       window store, half 1
+East outer          ``R0``       west       window store, half 1
+Centre, west side   ``MY``       east       current block store, both macros at mid-height
+==================  ===========  =========  ==============================================
+
+In every window column the upper two macros hold bank 0 and the lower two bank
+1. The four macros of one bank and half (two references and two sets) form a
+group of two rows in the outer and inner column of a side, and the channel
+between them holds the group's 4:1 read select, read register and write data
+taps. Which of the four positions holds which reference and set is free.
+
+Only the 256 selected bits of each group cross its inner column, on M6. Bank 0
+crosses at the height of the top macro row and bank 1 at the height of the
+bottom row, each in a band at least 16.4 um high (256 tracks at the 64 nm M6
+pitch). The current block macros stand between these bands, so the crossing
+buses pass clear of them, and the backs of the inner columns face the centre.
+
+9.3 Logic
+---------
+
+The centre region holds the logic in data-flow order. Seed conversion and fill
+control lie under the north pins. The bank 0 aligner with its row engines and
+cost accumulators lies in the north half, and that of bank 1 in the south half.
+Best select and mode decision lie in the east near the result pins, and the
+ring node and the configuration crossing in the south. The gates that force
+the ready and valid outputs low in reset are placed in the rows nearest their
+ports.
+
+9.4 Pins
+--------
+
+Pins on the north and south edges are on M5. Pins on the west and east edges
+are on M6, so that their routes pass over the macro columns. The pin placement
+is given below.
+
+============================================  ======  =====  ==================================
+Ports                                         Edge    Layer  Span
+============================================  ======  =====  ==================================
+``seed_``, ``fill_``                          north   M5     over the centre region
+``cur_``                                      west    M6     between the crossing bands
+``res_``                                      east    M6     between the crossing bands
+``ring_``, ``scan_``, resets, ``ring_clk``    south   M5     either side of ``clk``
+``clk``                                       south   M5     centre of the edge
+============================================  ======  =====  ==================================
+
+9.5 Blockages
+-------------
+
+The gaps between stacked macros carry hard placement blockages, because the
+short rows there get no well taps. The channels stay open to placement, since
+they hold the select and registers of each group.
+
+10 Clock Distribution
+=====================
+
+10.1 Core clock tree
+--------------------
+
+``clk`` enters at the port in the centre of the south edge. A trunk runs from
+there to the centre of the die, where an H-tree on M5 to M7, routed with a
+non-default width and spacing, spreads to leaf buffers in each region. The
+SRAM clock pins are driven by their own branches through their clock gates.
+The clock gates of the row engines and cost accumulators sit at the leaf level
+of their regions.
+
+The sinks are held to the figures below at the slow and the fast corner.
+
+================================================  ====================  ====================
+Quantity                                          SS                    FF
+================================================  ====================  ====================
+Insertion delay to every flop and SRAM clock pin  at most 350 ps        at most 350 ps
+Skew over all sinks                               at most 80 ps         at most 80 ps
+Arrival at the port registers                     300 ps within 25 ps   190 ps within 25 ps
+SRAM clock pins ahead of the flops                at most 45 ps         about 25 ps
+================================================  ====================  ====================
+
+The port registers are those that launch or capture a path to a port of the
+``seed_``, ``fill_``, ``cur_`` or ``res_`` interfaces. Their nominal arrival
+is common to the block and the neighbouring stages on ``clk``, which build
+their own trees to the same figure, so a hand-off between the stages carries
+no skew budget. The port constraints count from the mean arrival at these
+registers, and a script of the project checks their least and greatest
+arrival against the nominal.
+
+The early SRAM clock serves hold at the SRAM inputs (section 12.2). It lies
+within the 80 ps skew window. The insertion delay at SS is estimated at 280 to
+340 ps, so the tree has little margin under the 350 ps cap.
+
+10.2 Ring clock and scan shift
+------------------------------
+
+``ring_clk`` drives its own small tree to the ring node and the ring side of
+the configuration crossing. In ``shift`` both clocks run at 100 MHz through
+their functional trees.
+
+11 Power
+========
+
+11.1 Grid
+---------
+
+The power grid uses the layers below. No strap lies on M3 to M7, and no signal
+lies above M7.
+
+==========  ==========  ======================================================  ==============
+Layer       Direction   Use                                                     Pitch per net
+==========  ==========  ======================================================  ==============
+M1, M2      along rows  rails of the standard cell rows                         row pitch
+M8          horizontal  straps                                                  about 25 um
+M9          vertical    straps joined to the rails by via stacks, bump pads     about 25 um
+==========  ==========  ======================================================  ==============
+
+The strap pitch is set by the static drop over the row engines, which is
+expected to pass only with straps about 25 um apart for each net. The M4
+supply pins of the SRAMs join M8 and M9 through via stacks, which are placed
+outside the M6 crossing bands of section 9.2.
+
+11.2 Supply and drop
+--------------------
+
+The static drop is computed with the grid fed at the chip's flip-chip bumps.
+These are assumed on a 50 um pitch for each rail, with VDD and VSS offset by
+half a pitch, each bump a 16 um pad on the M9 straps. The drop must not exceed
+3% of the supply on each rail, at the power of the testbench's workload run.
+
+11.3 Estimate
+-------------
+
+The block is estimated at about 50 mW at TT, SRAMs included. The SRAM
+figures below are estimates as well, since the SRAM view is typical-only.
+
+============================================  ============================================
+Item                                          Figure
+============================================  ============================================
+SRAM accessed in a cycle                      2.5 mW
+SRAM idle                                     0.1 mW
+Accesses in one cycle                         at most 5 reads and 2 writes
+All 18 SRAMs at the most                      7 x 2.5 + 11 x 0.1 = 18.6 mW
+============================================  ============================================
+
+The five reads are the four window banks and halves of the running search and
+the current block. The two writes are one fill word and one current block word.
+
+12 Budgets
+==========
+
+12.1 Setup
+----------
+
+Each core path is given the period of 943 ps less 28 ps of uncertainty, the
+setup of the capturing register and the planned skew, and then 5% less for
+OCV. A flop's setup is taken as 25 ps at SS. The SRAM view is characterized
+at the typical corner only, so its arcs carry a 10% derate, which makes the
+clock-to-output 240 ps and the setup and hold 55 ps. Every figure that rests
+on these arcs is an estimate. The budgets, rounded to the nearest 5 ps, are
+given below.
+
+==================================  ========================================================  ============
+Path                                Main terms                                                Budget
+==================================  ========================================================  ============
+Flop to flop across regions         25 ps setup, up to 80 ps skew                             770 ps
+
+SRAM read to read register          25 ps setup, 240 ps SRAM clock-to-output, then the        620 ps after
+                                    channel wire and the 4:1 select                           the SRAM
+
+Read register to aligner register   25 ps setup, 80 ps skew, the crossing of the inner        770 ps
+                                    column, a 6:1 select over 23 pixels at COLUMNS = 8
+
+Aligner register to engine inputs   25 ps setup, 80 ps skew, fan-out of 8 over up to 100 um   770 ps
+
+Accumulate loop                     25 ps setup, a 16-bit add with clear, local               845 ps
+
+Register to SRAM inputs             55 ps SRAM setup, SRAM clock up to 45 ps early            775 ps
+==================================  ========================================================  ============
+
+The budgets follow from the arithmetic below::
+
+    flop to flop, aligner, engines   (943 - 28 - 25 - 80) x 0.95        = 769.5
+    SRAM read to read register       (943 - 28 - 25 - 240) x 0.95       = 617.5
+    accumulate loop                  (943 - 28 - 25) x 0.95             = 845.5
+    register to SRAM inputs          (943 - 28 - 55 - 45) x 0.95        = 774.25
+
+The SRAM read path takes no skew term. Its launch clock arrives before the
+read register's clock, and no credit is taken for the difference. The SRAM
+arc already carries its own derate, so the 5% applies to the rest of the path.
+The accumulate loop starts and ends at the same register, so it has no skew.
+
+12.2 Hold at the SRAM inputs
+----------------------------
+
+The SRAM inputs need 55 ps of hold at every corner, and a flop's
+clock-to-output at FF is only about 31 ps. A direct path from a flop is
+therefore 55 + 8 - 31 = 32 ps short at FF, about 50 ps with OCV. Skew alone
+cannot close this, since an SRAM clock 50 ps early at FF would be about 85 ps
+early at SS, beyond the skew window. Nor can buffers alone, because delaying
+all 4,752 SRAM inputs would take 1,100 to 1,390 um2 of hold buffers.
+
+The SRAM clocks are therefore built to arrive about 25 ps before the flops at
+FF and at most 45 ps before them at SS (section 10.1). Every SRAM input
+(address, enables, fill data and current block data) is launched from a
+register at least three buffer stages away, so the path itself supplies the
+remaining 25 ps or so. Hold buffers, those added for scan shift included,
+must stay under 10% of the cell area, which is about 700 um2 on the estimate
+of section 9.1.
+
+12.3 Threshold voltage
+----------------------
+
+LVT is the base flavour, and RVT may be used where it serves. SLVT cells must
+not exceed 25% of the cells.
+
+13 Targets
+==========
+
+The block is signed off against the targets below. A check named in the last
+column is either a check of the sign-off command or a script of the project.
+The project's scripts marked planned are not built yet.
+
+==========================  ====================================================  ========================================
+Target                      Value                                                 Check
+==========================  ====================================================  ========================================
+Core clock                  0.943 ns (1.06 GHz) in ``func`` at SS, 0.63 V, 100 C  sign-off (sdc, slack)
+
+Ring clock                  5.0 ns in ``func``, asynchronous to ``clk``           sign-off (sdc, slack, crossings)
+
+Scan shift                  10 ns on both clocks in ``shift``                     sign-off (sdc, slack)
+
+Clock uncertainty           28 ps for setup, 8 ps for hold                        sign-off (sdc)
+
+Setup and hold              no negative slack in either mode at SS and FF, with   sign-off (corners, slack)
+                            5% OCV and 10% on the SRAM view
+
+Timing exceptions           each with a written reason, none a blanket            sign-off (exceptions)
+
+Port delays outside         ``seed_`` 377 ps, ``cur_`` 424 ps, ``fill_`` 519 ps,  sign-off (sdc)
+                            ``res_`` 472 ps, ``ring_`` 2.0 ns, all ports 4.0 ns
+                            in ``shift``
+
+Port driver and load        ``BUFx4_ASAP7_75t_L``, 5 fF                           sign-off (sdc, electrical)
+
+Port register arrival       300 ps at SS and 190 ps at FF, each within 25 ps      project script on the built tree
+                                                                                  (planned), sign-off (clocks) for the
+                                                                                  spread
+
+Insertion delay             at most 350 ps to every flop and SRAM clock pin at    project script, clock report per sink
+                            SS and FF                                             class (planned)
+
+Skew                        at most 80 ps                                         project script, clock report per sink
+                                                                                  class (planned)
+
+Hold buffers                under 10% of the cell area, scan shift included       project script (planned)
+
+SLVT cells                  at most 25% of the cells                              project script (planned)
+
+Outline                     3:2, 52% utilization at the start of placement        project floorplan check (planned)
+
+Pins, macros, blockages     sections 9.2, 9.4 and 9.5                             project floorplan check (planned)
+
+Routing layers              signals on M1 to M7, supplies on M8 and M9            sign-off (routing), project floorplan
+                                                                                  check (planned)
+
+Static IR drop              at most 3% on each rail                               sign-off (ir)
+
+DRC and LVS                 no class of error beyond that of a stock ASAP7 block  sign-off (drc, lvs)
+
+Throughput                  at most 2,165 cycles a two-reference block, and the   sign-off (goals) and the testbench's
+                            sustained workload within 2% of ``PASSES x 136``      workload run
+                            cycles a reference
+
+Scan chains                 16 on ``clk`` and 1 on ``ring_clk``, at most 800      project chain check and scan shift
+                            flops each, none ending on a synchronizer's first     simulation (planned)
+                            stage
+
+Reset                       no control output unknown after reset                 project four-state simulation (planned)
+==========================  ====================================================  ========================================

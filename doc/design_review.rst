@@ -1,0 +1,133 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Nowra-IME Design Review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. They worked concrete
+cases through it and reported only the faults that they could show. The plan
+was then fixed. A later review of the plan added the cases DR-16 to DR-20.
+
+Each finding is listed below with its fix and the run that covers it.
+Testbench runs are named by the ``test`` argument of the top-level testbench
+(``tb/nowra_ime_tb.sv``), and ``make model-check`` runs the reference model on
+every case at COLUMNS 7 to 10. Layout runs are recorded in ``runs/``.
+
+=====  ====================================================  ========  ==================================================  ==================================
+ID     Failing case                                          Severity  Fix                                                 Covered by
+=====  ====================================================  ========  ==================================================  ==================================
+DR-1   The last read of reference R is at cycle 815, and     high      Each reference captures a context at its start      ``test=weights``, a weight written
+       R+1 starts at 816 after the weight was changed from             (weight, centre, index, last flag, result entry),   in the last 20 cycles of a
+       4 to 16. R's last dy is then scored with 16, so (0,             and its tag travels with the data (specification,   reference
+       +8) at SAD 1,000 costs 1,128 instead of 1,032 and               section 6.3).
+       loses to (0, 0) at SAD 1,040.
+
+DR-2   ``res_ready`` is low from cycle 0. References 0 and   high      An entry is taken at its reference's start and      ``test=order``, ``res_ready`` low
+       1 both find a free result entry because the first               freed when the result transfers. A reference        for 5,000 cycles over
+       result is written only after cycle 830. Reference 2             starts only with a free entry (specification,       two-reference blocks
+       starts at 1,632, and its result, due near cycle                 section 6.3).
+       2,462, has no entry while the search cannot stall.
+
+DR-3   At dy = -7 and k = 0 the top current line meets bank  medium    Each bank keeps its own aligner and engines. At     ``test=directed`` at every odd dy
+       1 word 0. Aligners per current line would each take             odd dy the current lines and the top and bottom     from -7 to +7, ``make
+       all four read registers, 2,048 bit loads with 1,024             accumulator targets swap instead, so 128 bits       model-check``, placement run
+       bits across the engine array.                                   cross (specification, section 4.6).                 (timing and congestion)
+
+DR-4   A block whose only reference has index 1 offers its   medium    A reference's seed transfers before its first fill  ``test=order``, fill offered
+       64 fill words before ``seed_valid`` rises. The fill             word, and ``fill_ready`` stays low until it has.    before its seed, and
+       control must either guess a set and risk a stale                The seed queue holds three references ahead.        ``test=directed``, one-reference
+       window, or hold ``fill_ready`` low against a source                                                                 blocks of index 0 and 1
+       that waits.
+
+DR-5   Frame candidates (-1, +2) and (+1, -2) tie on J. At   low       Ties go to the least ``|dx| + |dy|``, then the      ``test=directed``, flat blocks at
+       COLUMNS = 8 c = 23 is scored first, while at 9 both             least dy, then the least dx (specification,         weights 0 and 4 expecting (0, 0),
+       lie in pass 2 and dy = -2 comes first, so the winner            section 4.3).                                       and ``make model-check``
+       changes. At weight 0 a flat block returns (-24, -8).
+
+DR-6   ``rst_n`` pulses after fill words 0 to 29 and         high      ``rst_n`` is the reset of the chip's whole core     ``test=core_reset``, a reset at
+       current words 0 to 2. Neighbours that were not reset            clock domain. The seed source, fetcher, front end   every word position of a fill and
+       go on with fill word 30 and current word 3, which               and encoder are reset with the block and restart    a current block, and a transfer in
+       land as word 0 and pair 0, so every later window,               at a block boundary (specification, section 2.3).   the first cycle after release
+       block and result is mispaired.
+
+DR-7   The weight is written to 10 and then 12, so the       high      The ring flips the toggle in its first cycle after  ``test=ring_reset`` and
+       toggle is back at 0 with the core holding 12. A ring            a ring reset. The core copy has no reset, and       ``test=core_reset`` after even and
+       reset sets the register to 4 and the toggle to 0                after a core reset the core reloads it before its   odd numbers of writes, and
+       without a flip, so the core keeps 12. A core reset              first reference (specification, section 7.3).       ``test=both_resets``
+       that clears the copy and the toggle follower never
+       reloads 12.
+
+DR-8   At weight 255 the candidate (-24, -8) with SAD        medium    J is held in 17 bits, since the largest is 73,440   ``test=directed``, weight 255 with
+       60,000 has J = 68,160, which wraps to 2,624 in 16               (specification, section 4.2).                       a costly corner candidate
+       bits and beats (0, 0) at 10,000.
+
+DR-9   ``ring_rst_n`` is asserted while a packet is on the   medium    The ring uses valid and ready. The node buffers     ``test=ring_reset``, packets in
+       ring input. The ring had no ready, so the packet is             two packets, so its ready and valid outputs are     flight and ``ring_out_ready`` held
+       taken and lost.                                                 registered.                                         low
+
+DR-10  The last pass needs window columns 45 to 68 at        low       Columns beyond 63 read as zero, and candidates      ``make model-check``. The RTL is
+       COLUMNS = 9 and 40 to 64 at COLUMNS = 10, beyond                with c of 48 or more never update a best candidate  built at COLUMNS = 8, where
+       column 63.                                                      (specification, section 4.5).                       nothing is masked.
+
+DR-11  Every macro has 521 signal pins on M4, and M1 to M4   high      Outer and inner columns face each other across a    placement run, global route
+       are blocked over it. M5 and M7 run vertically, so               channel of about 20 um that holds each group's 4:1  congestion with no overflow
+       only M6 crosses the inner column, with 731 tracks a             select, read register and write taps. Only the 256
+       macro row and about 365 after the supply via stacks,            selected bits of each group cross the inner column
+       fewer than the pins of one outer macro.                         (specification, section 9).
+
+DR-12  With the current block macros at y 59 to 153 um and   high      The inner columns turn their backs to the centre.   placement run, global route
+       8 um from the west inner pin edge, 1,240 to 1,975               The current block macros stand in the west of the   congestion
+       tracks remain for about 2,340 wires.                            centre region, pins east, clear of the crossing
+                                                                       buses (specification, section 9).
+
+DR-13  At FF the SRAM inputs need 55 ps of hold plus 8 ps    high      SRAM clocks arrive about 25 ps before the flops at  clock tree and hold runs at SS and
+       of uncertainty against about 31 ps of flop                      FF and at most 45 ps before them at SS. Every SRAM  FF, clock report per sink class,
+       clock-to-output, 32 ps short and about 50 ps with               input is launched at least three buffer stages      hold buffer area check (all
+       OCV. An SRAM clock 50 ps early at FF is about 85 ps             away. Hold buffers, scan shift included, count      planned)
+       early at SS, beyond the 80 ps skew. Buffering all               against the cap (specification, sections 10 and
+       4,752 inputs costs 1,100 to 1,390 um2, over the 10%             12).
+       cap.
+
+DR-14  The ready outputs are gated by ``rst_n`` from the     medium    The reset to ready and synchronizer paths carry a   sign-off early run on the placed
+       south centre, up to 260 um away, and that path had              maximum delay with a written reason, and the gates  design (constrained paths,
+       no bound although every asynchronous input needs                are placed in the rows nearest their ports.         exceptions)
+       one.
+
+DR-15  The register to SRAM budget of 870 ps left out the    low       Every budget is 943 ps less uncertainty, setup and  placement run, timing by path
+       55 ps SRAM setup and up to 45 ps of early SRAM                  planned skew, then less 5% for OCV (specification,  group
+       clock.                                                          section 12).
+
+DR-16  The clock insertion had only a ceiling. With the      high      A nominal clock arrival at the port registers is    rule written, with the clock tree
+       neighbours at 330 ps and the block at 220 ps, fill              set per corner, common to the block and its         run and the port register arrival
+       data leaves the fetcher at 330 + 519 = 849 ps and is            neighbouring stages (300 ps at SS, 190 ps at FF,    check planned
+       captured at 943 + 220 = 1,163 ps, which leaves 314              each within 25 ps), beside the 350 ps cap. Port
+       ps instead of the 424 ps assumed. Results need 110              constraints count from the mean arrival, and a
+       ps more hold than was checked.                                  project script checks the least and greatest
+                                                                       arrival at the port registers (specification,
+                                                                       section 10).
+
+DR-17  The fetcher must reproduce the window centre, but     high      The specification, section 5, gives the formula     ``test=directed``, the seed
+       the rounding and the parity sign were undefined. A              for frame and field prediction with examples:       examples of the specification,
+       vector of -3 half pixels gives -2 by arithmetic                 halves round towards plus infinity, and a field     section 5.3
+       shift and -1 by truncation.                                     vector moves +1 frame line from top into bottom
+                                                                       and -1 from bottom into top. The interface's seed
+                                                                       and fill sections state the rule for the fetcher.
+
+DR-18  A reset of one ring node dropped a packet that it     high      ``ring_rst_n`` resets the whole chip-level ring,    ``test=ring_reset``
+       held for another instance, and ``ring_in_ready``                asserted to the controller and every node
+       fell asynchronously while the upstream node kept                together. Packets in flight are dropped and sent
+       running.                                                        again (specification, section 2.3).
+
+DR-19  A status read reply leaves its node with hop count    high      Packets carry a reply flag, and every node passes   ``test=ring``, two bench nodes
+       zero, so the next node claims it as a request.                  a reply unchanged (interface, section 3, and        around the block
+                                                                       specification, section 7.2).
+
+DR-20  After a reset of one domain alone, ``STATUS`` could   medium    The core flips the status toggle in its first       ``test=core_reset`` and
+       stay wrong depending on whether the status toggle               cycle after a core reset, and a ring reset asks     ``test=ring_reset``
+       had flipped an odd or an even number of times.                  for a fresh status through a request toggle
+                                                                       (specification, section 7.3).
+=====  ====================================================  ========  ==================================================  ==================================
