@@ -194,8 +194,8 @@ odd         ``k + (dy + 9) / 2``        ``k + (dy + 7) / 2``        bottom curre
 
 Each bank's aligner and row engines always take that bank's data. At odd
 ``dy`` the two current lines are swapped at the engine inputs, and so are the
-top and bottom accumulator targets, so only 128 bits cross between the bank
-halves of the array.
+top and bottom accumulator targets, so only the two 128-bit current lines
+cross between the bank halves of the array.
 
 5 Seed Conversion
 =================
@@ -247,7 +247,7 @@ frame      vx = 3, vy = -5                             (2, -2)
 frame      vx = -4, vy = -1                            (-2, 0)
 field      vx0 = 6, vy0 = 2, sel0 = 1;                 (3, 4)
            vx1 = 6, vy1 = 4, sel1 = 1
-field      vx0 = -3, vy0 = -2, sel0 = 0;               (-1, -3)
+field      vx0 = -3, vy0 = -2, sel0 = 0;               (-1, -2)
            vx1 = -2, vy1 = -2, sel1 = 0
 =========  ==========================================  ============
 
@@ -352,8 +352,9 @@ its accumulator in one cycle, as a 16-bit add that clears at pair 0. The frame
 sum accumulates the sum of the two row sums of its column.
 
 The costs of one ``dy`` are complete at edge 7 of pair 7. Best select copies
-them on the next edge and scores one candidate column a cycle, so it finishes
-within the 8 cycles before the next ``dy`` completes. The result of a
+them on the next edge and scores them within the 8 cycles before the next
+``dy`` completes, one candidate column a cycle at ``COLUMNS = 8`` and two
+where ``COLUMNS`` exceeds 8. The result of a
 reference enters the result buffer a fixed number of cycles after its last
 read; that number is given in the RTL's top module as ``RESULT_LATENCY`` and
 in section 6.5.
