@@ -70,8 +70,8 @@ DR-9   ``ring_rst_n`` is asserted while a packet is on the   medium    The ring 
        taken and lost.                                                 registered.                                         low
 
 DR-10  The last pass needs window columns 45 to 68 at        low       Columns beyond 63 read as zero, and candidates      ``make model-check``. The RTL is
-       COLUMNS = 9 and 40 to 64 at COLUMNS = 10, beyond                with c of 48 or more never update a best candidate  built at COLUMNS = 8, where
-       column 63.                                                      (specification, section 4.5).                       nothing is masked.
+       COLUMNS = 9 and 40 to 64 at COLUMNS = 10, beyond                with c of 48 or more never update a best candidate  built at COLUMNS = 10, where
+       column 63.                                                      (specification, section 4.5).                       columns 48 and 49 are masked.
 
 DR-11  Every macro has 521 signal pins on M4, and M1 to M4   high      Outer and inner columns face each other across a    placement run, global route
        are blocked over it. M5 and M7 run vertically, so               channel of about 20 um that holds each group's 4:1  congestion with no overflow

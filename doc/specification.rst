@@ -22,13 +22,15 @@ The search covers 48 horizontal offsets (dx from -24 to +23) and 17 vertical
 offsets (dy from -8 to +8 frame lines) around a window centre that is derived
 from the seed. One current line pair is compared in each cycle with one
 reference line pair at one dy and ``COLUMNS`` horizontal offsets. ``COLUMNS``
-is the sizing parameter (8 built, 7 to 10 allowed) and
-``PASSES = ceil(48 / COLUMNS)``. A reference costs ``PASSES x 17 x 8`` cycles,
-816 at ``COLUMNS = 8``. Results never depend on ``COLUMNS``.
+is the sizing parameter (8 planned, 7 to 10 allowed) and
+``PASSES = ceil(48 / COLUMNS)``. A reference costs ``PASSES x 17 x 8`` cycles.
+Results never depend on ``COLUMNS``. The block is built with ``COLUMNS = 10``,
+the value whose synthesized size comes nearest the planned 50,000 cells
+(section 13), so it runs 5 passes and a reference costs 680 cycles.
 
 Two 1080i60 channels need 489,600 blocks a second, which allows 2,165 cycles
-per two-reference block at 1.06 GHz. The design spends 1,632, so a quarter of
-the clock is in hand.
+per two-reference block at 1.06 GHz. The design spends 1,360, so 37% of the
+clock is in hand.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -175,8 +177,8 @@ columns ``c = p x COLUMNS + j`` for ``j`` from 0 to ``COLUMNS - 1``, which give
           one cycle: pair k against the window at dy, columns p x COLUMNS .. p x COLUMNS + COLUMNS + 14
 
 Candidates with ``c`` of 48 or more are masked. They never update a best
-candidate, and window columns beyond 63 read as zero. At ``COLUMNS = 8`` no
-candidate is masked.
+candidate, and window columns beyond 63 read as zero. At ``COLUMNS = 10``
+the last pass masks columns 48 and 49 and reads window column 64 as zero.
 
 4.6 Banks and the odd-offset swap
 ---------------------------------
@@ -364,7 +366,8 @@ in section 6.5.
 
 The result of a reference is offered on ``res_data`` no later than 24 cycles
 after the edge that registers the reference's last read address, provided that
-``res_ready`` has been high.
+``res_ready`` has been high. The built design (``COLUMNS = 10``) offers it
+after 18 cycles.
 
 7 Configuration and the Ring
 ============================
@@ -412,16 +415,33 @@ at least two cycles of the receiving clock.
 Event                               Action
 ==================================  ========================================================================
 Register write                      The ring flips the configuration toggle with the new words.
+
 First ``ring_clk`` cycle after a    The ring flips the configuration toggle, so the core takes the defaults,
 ring reset                          and flips the status request toggle.
-Status request toggle changes       The core flips the status toggle.
-in the core
-First ``clk`` cycle after a core    The core clears its count, flips the status toggle, so the ring reads 0,
-reset                               and flips the configuration request toggle.
+
 Configuration request toggle        The ring flips the configuration toggle.
 changes in the ring
-Completed reference                 The core increments the count and flips the status toggle.
+
+Completed reference                 The core increments the count. Once the ring has acknowledged the last
+                                    status toggle, the core copies the count to the held word and flips the
+                                    toggle. References completed meanwhile are sent together.
+
+Status request toggle changes       The core sends the count as for a completed reference.
+in the core
+
+Core reset                          Clears the count and both core toggles. The core ignores toggle changes
+                                    for 3 cycles after release, then flips the configuration request toggle
+                                    once it is acknowledged. It sends the count (0) 24 cycles after release,
+                                    when any toggle change cut by the reset has left the ring's synchronizer.
 ==================================  ========================================================================
+
+The ring returns the status and configuration request toggles that it has
+seen to the core through two-flop synchronizers, as acknowledgements. The core
+changes neither toggle while its acknowledgement differs, so two results that
+transfer in consecutive cycles never flip the status toggle faster than the
+ring can follow. The configuration words are not acknowledged and can change
+once a ``ring_clk`` cycle, so the ``ring_clk`` period must exceed four ``clk``
+periods plus the crossing's path delay, which holds in ``func``.
 
 The core's configuration copy has no reset. A core reset clears a valid flag,
 which is set when the copy is next loaded, and no reference starts while it is
@@ -429,8 +449,10 @@ clear. The core therefore reloads the held words before its first reference.
 After a core reset alone the ring's ``STATUS`` reads 0 once the handshake has
 completed, whatever the count was before. After a ring reset alone the
 registers read their defaults, the core takes the defaults, and ``STATUS``
-reads the core's count once the handshake has completed. Each handshake
-completes within 12 cycles of ``ring_clk`` in ``func``.
+reads 0 until the status handshake completes and then the core's count. Each
+handshake completes within 12 cycles of ``ring_clk`` in ``func``. Core resets
+repeated less than about 26 ``clk`` cycles apart delay the ``STATUS`` update
+until they stop.
 
 8 Test Structures
 =================
@@ -653,7 +675,7 @@ SRAM read to read register          25 ps setup, 240 ps SRAM clock-to-output, th
                                     channel wire and the 4:1 select                           the SRAM
 
 Read register to aligner register   25 ps setup, 80 ps skew, the crossing of the inner        770 ps
-                                    column, a 6:1 select over 23 pixels at COLUMNS = 8
+                                    column, a 5:1 select over 25 pixels at COLUMNS = 10
 
 Aligner register to engine inputs   25 ps setup, 80 ps skew, fan-out of 8 over up to 100 um   770 ps
 
@@ -761,4 +783,7 @@ Scan chains                 16 on ``clk`` and 1 on ``ring_clk``, at most 800    
                             stage
 
 Reset                       no control output unknown after reset                 project four-state simulation (planned)
+
+Size                        about 50,000 standard cells planned, ``COLUMNS``      synthesis record; 36,312 cells at
+                            from 7 to 10 chosen to come nearest                   ``COLUMNS = 10``, the nearest value
 ==========================  ====================================================  ========================================
