@@ -137,12 +137,22 @@ module ime_search_seq #(
     // References start in queue order and at most two are outstanding, so the
     // parity of the seed's queue slot names a context that is free
     always @(posedge clk) begin
-        if (start) begin
-            context_weight[8*head_slot +: 8] <= config_weight;
-            context_cx[14*head_slot +: 14]   <= head_cx;
-            context_cy[15*head_slot +: 15]   <= head_cy;
-            context_ref[head_slot]           <= head_ref;
-            context_last[head_slot]          <= head_last;
+        if (start && !head_slot) begin
+            context_weight[7:0] <= config_weight;
+            context_cx[13:0]    <= head_cx;
+            context_cy[14:0]    <= head_cy;
+            context_ref[0]      <= head_ref;
+            context_last[0]     <= head_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start && head_slot) begin
+            context_weight[15:8] <= config_weight;
+            context_cx[27:14]    <= head_cx;
+            context_cy[29:15]    <= head_cy;
+            context_ref[1]       <= head_ref;
+            context_last[1]      <= head_last;
         end
     end
 

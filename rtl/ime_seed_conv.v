@@ -86,14 +86,19 @@ module ime_seed_conv (
     reg [1:0]  write_ptr;
     reg [1:0]  read_ptr;
 
-    always @(posedge clk) begin
-        if (converted) begin
-            queue_cx[14*write_ptr +: 14] <= centre_x;
-            queue_cy[15*write_ptr +: 15] <= centre_y;
-            queue_ref[write_ptr]         <= centre_ref;
-            queue_last[write_ptr]        <= centre_last;
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (converted && write_ptr == entry) begin
+                    queue_cx[14*entry +: 14] <= centre_x;
+                    queue_cy[15*entry +: 15] <= centre_y;
+                    queue_ref[entry]         <= centre_ref;
+                    queue_last[entry]        <= centre_last;
+                end
+            end
         end
-    end
+    endgenerate
 
     // Seeds held, converted or queued, counting one that may transfer now
     wire [3:0] occupancy = {1'b0, count} + {3'd0, held} + {3'd0, converted} + {3'd0, take};
@@ -119,8 +124,29 @@ module ime_seed_conv (
     end
 
     assign refs      = queue_ref;
-    assign head_cx   = queue_cx[14*read_ptr +: 14];
-    assign head_cy   = queue_cy[15*read_ptr +: 15];
+    reg [13:0] head_cx_mux;
+    reg [14:0] head_cy_mux;
+
+    always @(*) begin
+        case (read_ptr)
+            2'd0:    head_cx_mux = queue_cx[13:0];
+            2'd1:    head_cx_mux = queue_cx[27:14];
+            2'd2:    head_cx_mux = queue_cx[41:28];
+            default: head_cx_mux = queue_cx[55:42];
+        endcase
+    end
+
+    always @(*) begin
+        case (read_ptr)
+            2'd0:    head_cy_mux = queue_cy[14:0];
+            2'd1:    head_cy_mux = queue_cy[29:15];
+            2'd2:    head_cy_mux = queue_cy[44:30];
+            default: head_cy_mux = queue_cy[59:45];
+        endcase
+    end
+
+    assign head_cx   = head_cx_mux;
+    assign head_cy   = head_cy_mux;
     assign head_ref  = queue_ref[read_ptr];
     assign head_last = queue_last[read_ptr];
     assign head_slot = read_ptr[0];
