@@ -41,3 +41,15 @@ reason = "scan chains are stitched after placement, so the RTL only ties the sca
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["seed_data[5]", "seed_data[6]", "seed_data[7]"]
+reason = "reserved bits of the seed word, zero by the interface"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[115]", "res_data[116]", "res_data[117]", "res_data[118]", "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]"]
+reason = "reserved bits of the result word, zero by the interface"

@@ -1,0 +1,230 @@
+# ============================================================================
+# settings.tcl
+# Layout settings and common procedures for every stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+
+set design          nowra_ime
+set build_dir       $::env(FLOW_BUILD)
+set netlist         $::env(FLOW_NETLIST)
+set sdc_file        $::env(FLOW_SDC)
+set threads         8
+
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+                        $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef       $platform_dir/lef/fakeram7_64x256.lef
+
+set lib_dir         $platform_dir/lib/NLDM
+set libs            {}
+foreach vt {L R SL} {
+    foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                   OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib
+                   SIMPLE_${vt}VT_SS_nldm_211120.lib.gz} {
+        lappend libs $lib_dir/asap7sc7p5t_[subst $group]
+    }
+}
+lappend libs $lib_dir/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_util     0.52
+set core_aspect     1.5
+set core_margin     1.08
+set site_name       asap7sc7p5t
+set row_height      0.27
+set site_width      0.054
+
+set sram_master     fakeram7_64x256
+set window_patterns {
+    {g_ref\\?\[(\d)\\?\]\.g_set\\?\[(\d)\\?\]\.g_bank\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]}
+    {u_win_r(\d)_s(\d)_b(\d)_h(\d)}
+}
+set cur_patterns {
+    {g_block\\?\[(\d)\\?\]}
+    {u_cur_(\d)}
+}
+
+set channel_width   20.0
+set stack_gap       1.08
+set bank_gap        1.08
+set cur_gap         1.08
+set macro_halo      1.0
+set short_row_limit 14.0
+set pin_face_width  5.0
+set pin_face_max    30
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_ns    M5
+set pin_layer_we    M6
+set edge_keepout    4.0
+set cur_pin_tracks  2
+set res_pin_tracks  2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net       VDD
+set ground_net      VSS
+set rail_width      0.018
+set strap_layer_v   M9
+set strap_layer_h   M8
+set strap_width     1.0
+set strap_pitch     12.5
+set strap_offset    6.0
+set upper_cut_pitch 0.114
+# The SRAM supply stripes repeat every 0.768 um. In the M6 crossing bands one
+# stripe pair in band_keep keeps its stacks, and a band is sized for 256
+# wires at band_use of the M6 tracks.
+set band_use        0.5
+set band_keep       4
+set stripe_period   0.768
+
+# ----------------------------------------------------------------------------
+# Routing and placement
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set power_layers    {M1 M2 M8 M9}
+set place_density   0.45
+
+# The platform's barred cells, and flops and latches with no scan twin
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set gr_adjustment   0.25
+
+set reset_gated_ports {seed_ready fill_ready cur_ready ring_in_ready res_valid ring_out_valid}
+
+set scan_chains     16
+set scan_max_flops  800
+set sync_first_stage {_sync\.stage1\$}
+
+# ----------------------------------------------------------------------------
+# Common procedures
+# ----------------------------------------------------------------------------
+
+proc load_libraries {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::macro_lef
+    foreach lib $::libs { read_liberty $lib }
+}
+
+proc load_stage {name} {
+    load_libraries
+    read_db $::build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# An SDC line whose object matches nothing is an error here, not a warning.
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::sdc_file }
+    puts -nonewline $messages
+    set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {(?i)not found}]
+    if {[llength $unmatched]} {
+        flow_error "[llength $unmatched] constraint objects match nothing"
+    }
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+}
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc connect_supplies {} {
+    add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+    add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc ports_like {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[regexp "^${pattern}(\\\[(\\d+)\\\])?\$" $name -> - bit]} {
+            lappend found [list [expr {$bit eq "" ? -1 : $bit}] $name]
+        }
+    }
+    if {![llength $found]} { flow_error "no port matches $pattern" }
+    lmap item [lsort -integer -index 0 $found] { lindex $item 1 }
+}
+
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        return SDFHx${drive}_$suffix
+    }
+    if {[regexp {^DFFLQNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        return SDFLx${drive}_$suffix
+    }
+    return ""
+}
+
+proc is_flop {master_name} {
+    regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master_name
+}
+
+# Every macro lies in the core, on the manufacturing grid, fixed and clear of
+# the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            flow_error "macro [$inst getName] leaves the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            flow_error "macro [$inst getName] is off the manufacturing grid"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            flow_error "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        foreach other $boxes {
+            lassign $other name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                flow_error "macros [$inst getName] and $name overlap"
+            }
+        }
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc flow_error {message} {
+    puts "FLOW-ERROR: $message"
+    exit 1
+}
