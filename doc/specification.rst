@@ -467,6 +467,11 @@ clock. The reset synchronizers are bypassed by ``scan_mode``. The scan ports
 stand in the RTL, with ``scan_out`` and ``scan_ring_out`` tied low until the
 chains are stitched after placement.
 
+In ``func`` the scan ports carry no test data, but the first and last flops of
+each chain still reach them. Their outside delay in ``func`` is half the period
+of their chain's clock, 472 ps on ``clk`` and 2.5 ns on ``ring_clk``, so these
+paths stay timed. In ``shift`` every port has 4.0 ns.
+
 9 Floorplan
 ===========
 
@@ -617,14 +622,20 @@ lies above M7.
 Layer       Direction   Use                                                     Pitch per net
 ==========  ==========  ======================================================  ==============
 M1, M2      along rows  rails of the standard cell rows                         row pitch
-M8          horizontal  straps                                                  about 25 um
-M9          vertical    straps joined to the rails by via stacks, bump pads     about 25 um
+M8          horizontal  straps over the SRAM columns                            12.5 um
+M9          vertical    straps joined to the rails by via stacks, bump pads     12.5 um
 ==========  ==========  ======================================================  ==============
 
-The strap pitch is set by the static drop over the row engines, which is
-expected to pass only with straps about 25 um apart for each net. The M4
-supply pins of the SRAMs join M8 and M9 through via stacks, which are placed
-outside the M6 crossing bands of section 9.2.
+The strap pitch is set by the static drop. An estimate on the placed design
+(171 mW at SS with inputs toggling at 0.1, fed along the whole M9 straps) gave
+a drop of about 22% at a 25 um pitch and about 9% at 12.5 um. Scaled to the
+power estimate of section 11.3 these are about 6.5% and 2.7%, so the straps
+stand in pairs every 12.5 um. M8 straps lie over the SRAM columns only. Over
+the logic an M8 strap runs along the rails and covers rails of the other net,
+which then reach no strap, so the rails are joined to the M9 straps directly.
+The M4 supply pins of the SRAMs join M8 and M9 through via stacks. In the M6
+crossing bands of section 9.2 one strap pair in four keeps its stacks, since
+the inner SRAMs would otherwise lose most of their feed.
 
 11.2 Supply and drop
 --------------------

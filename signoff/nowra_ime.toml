@@ -36,6 +36,20 @@ ports  = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL only ties the scan outputs low"
 
+# Scan ports in the functional mode
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name      = ["scan_ring_in", "scan_ring_out"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Power
 
 [power]
