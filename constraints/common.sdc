@@ -88,14 +88,16 @@ set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# A reset forces the ready and valid outputs of its domain low at once,
-# through the synchronizer's asynchronous clear (the specification, section
-# 2.3). The neighbours on that clock are reset by the same input, so these
-# paths need only to settle within one period of the clock.
-set_max_delay -ignore_clock_latency $clk_period \
+# A reset forces the ready and valid outputs of its domain low through the
+# synchronizer's asynchronous clear, and the specification, section 2.3, gives
+# them two periods of their clock to fall, counting the outside delay. The
+# neighbours on that clock are reset by the same input, so no transfer can
+# start meanwhile, and the path from the south pin to the north edge does not
+# have to fit in one period less the port budget.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] \
     -from [get_ports rst_n] \
     -to   [get_ports {seed_ready fill_ready cur_ready res_valid}]
-set_max_delay -ignore_clock_latency $ring_period \
+set_max_delay -ignore_clock_latency [expr {2 * $ring_period}] \
     -from [get_ports ring_rst_n] \
     -to   [get_ports {ring_in_ready ring_out_valid}]
 

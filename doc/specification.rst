@@ -72,7 +72,10 @@ Every ready output (``seed_ready``, ``fill_ready``, ``cur_ready``,
 ``ring_in_ready``) and every valid output (``res_valid``,
 ``ring_out_valid``) is forced low by the asynchronously asserted synchronizer
 output of its domain. No port therefore accepts or offers a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. An output falls within two periods of its
+domain's clock after the reset input, counting the outside delay of its
+interface, which leaves it low for at least the last two edges of a reset of
+minimum length.
 
 The reset lengths and their effects are given in the table below. The clock of
 the domain must run during its reset.
