@@ -19,8 +19,9 @@ include tb/bench.mk
 
 # Layout flow
 include flow/flow.mk
+include flow/backend.mk
 
-.PHONY: all test ci signoff-function early clean
+.PHONY: all test ci signoff-function equiv-placed early clean
 all: place
 
 # Continuous integration
@@ -30,6 +31,9 @@ ci: model-check signoff-function flow-ci equiv-placed early check-floorplan
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+equiv-placed: flow-ci
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
