@@ -24,12 +24,16 @@ module nowra_ime_tb;
     localparam int  CORE_RESET_LEN    = 4;
     localparam int  RING_RESET_LEN    = 4;
     localparam int  HANDSHAKE_RING    = 12;
+    localparam int  STATUS_POLLS      = 2 * HANDSHAKE_RING + 12;
     localparam int  SYNC_EDGES        = 2;
     localparam int  READY_EDGES       = 4;
     localparam int  RESULT_LATENCY    = 24;
+    localparam int  RESULT_OFFER      = 18;      // as built, per the specification
+    localparam int  ALONE_LATENCY     = REF_CYCLES + RESULT_OFFER + 2;
     localparam int  STALL_LIMIT       = 8000;
     localparam real RING_PERIOD_NS    = 5.0;
     localparam real RING_PHASE_NS     = 1.337;
+    localparam real SLOW_RING_NS      = 12.0;
 
     localparam int  EXP_RES           = 0;
     localparam int  EXP_ALT           = 1;
@@ -64,9 +68,11 @@ module nowra_ime_tb;
 
     // The ring clock starts at an odd phase so that its edges drift across
     // the core clock's.
+    real ring_period_ns = RING_PERIOD_NS;
+
     initial begin
         #(RING_PHASE_NS);
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
     end
 
     // ========================================================================
@@ -943,6 +949,30 @@ module nowra_ime_tb;
             fail($sformatf("STATUS reads %0d, expected %0d to %0d", value, low, high));
     endtask
 
+    // Two results transfer two cycles apart with the status handshake quiet.
+    // The first count is sent alone, since only counts that complete during a
+    // handshake are sent together, so STATUS steps by one and never skips.
+    int status_polls [$];
+
+    task automatic check_status_steps(input logic [7:0] start_count);
+        logic [7:0] value;
+        logic [7:0] previous;
+        string      seen;
+        foreach (status_polls[n])
+            ring_wait(status_polls[n]);
+        previous = start_count;
+        seen     = "";
+        foreach (status_polls[n]) begin
+            value = reply[status_polls[n] % TICKETS][7:0];
+            seen  = {seen, $sformatf(" %0d", value)};
+            if (8'(value - previous) > 8'd1)
+                fail($sformatf("STATUS read%s across two results taken from a count of %0d", seen, start_count));
+            previous = value;
+        end
+        if (previous != 8'(start_count + 8'd2))
+            fail($sformatf("STATUS read%s, expected to end at %0d", seen, 8'(start_count + 8'd2)));
+    endtask
+
     // ========================================================================
     // Plan control
     // ========================================================================
@@ -1266,10 +1296,18 @@ module nowra_ime_tb;
         run_plan(1'b1);
         if (hold_list.size() == 0)
             fail("weights case has no weight change");
-        latency = res_time[hold_list[hold_list.size() - 1]] - rel_time[hold_list[hold_list.size() - 1]];
-        if (latency < REF_CYCLES || latency > REF_CYCLES + RESULT_LATENCY + 16)
-            fail($sformatf("last fill word to result %0d cycles for a reference started alone", latency));
-        note($sformatf("last fill word to result %0d cycles", latency));
+
+        // A reference started alone is written one edge after its last fill
+        // word and issues its first read on the next. Its result is offered
+        // RESULT_OFFER cycles after the last read and transfers on the edge after.
+        foreach (hold_list[n]) begin
+            latency = res_time[hold_list[n]] - rel_time[hold_list[n]];
+            if (latency != ALONE_LATENCY)
+                fail($sformatf("last fill word to result %0d cycles for ordinal %0d started alone, expected %0d",
+                               latency, hold_list[n], ALONE_LATENCY));
+        end
+        note($sformatf("last fill word to result %0d cycles for %0d references started alone",
+                       latency, hold_list.size()));
 
         // Ring write round trip
         at = cyc;
@@ -1301,7 +1339,6 @@ module nowra_ime_tb;
 
     task automatic run_order();
         int one_ref [2][$];
-        int t0;
         int release_at;
         logic [7:0] status;
         ring_nodes = 1'b0;
@@ -1342,28 +1379,45 @@ module nowra_ime_tb;
         if (core_weight != 4)
             set_weight(4);
 
-        // Results held back over two-reference blocks
+        // Results held back over two-reference blocks, released a pair at a time
         plan_clear();
         plan_add_case(CASE_WORKLOAD, 3, 4);
         sink_hold = 1'b1;
         start_plan(1'b1);
-        repeat (2500) @(posedge clk);
-        dut_read(REG_STATUS, status);
-        if (status != 8'(xfer_count))
-            fail($sformatf("STATUS reads %0d with %0d results taken", status, xfer_count));
-        repeat (2500) @(posedge clk);
-        if (res_pos != 0 || !res_valid)
-            fail("result not held at the port while res_ready is low");
-        release_at = cyc;
-        sink_hold  = 1'b0;
-        wait_results(plan_nref);
-        t0 = res_time[0];
-        if (res_time[1] - release_at > 8)
-            fail($sformatf("second result came %0d cycles after res_ready rose; its search did not run in the stall",
-                           res_time[1] - release_at));
-        if (res_time[2] - t0 < REF_CYCLES)
-            fail($sformatf("third result %0d cycles after the first was taken; its search ran with no free entry",
-                           res_time[2] - t0));
+        for (int k = 0; k < plan_nref; k += 2) begin
+            int offered;
+            logic [7:0] start_count;
+            while (!res_valid)
+                @(posedge clk);
+            offered = cyc;
+            if (k > 0 && offered - res_time[k - 2] < REF_CYCLES)
+                fail($sformatf("result %0d offered %0d cycles after result %0d was taken; its search ran with no free entry",
+                               k, offered - res_time[k - 2], k - 2));
+            repeat (REF_CYCLES + 200) @(posedge clk);
+            if (k == 0) begin
+                dut_read(REG_STATUS, status);
+                if (status != 8'(xfer_count))
+                    fail($sformatf("STATUS reads %0d with %0d results taken", status, xfer_count));
+            end
+            if (res_pos != k || !res_valid)
+                fail("result not held at the port while res_ready is low");
+
+            // STATUS read in every ring cycle across the release
+            start_count = 8'(xfer_count);
+            status_polls.delete();
+            for (int n = 0; n < STATUS_POLLS; n++)
+                status_polls.push_back(dut_request(1'b0, REG_STATUS, 8'h00));
+            repeat (4) @(posedge ring_clk);
+            release_at = cyc;
+            sink_hold  = 1'b0;
+            wait_results(k + 2);
+            if (k + 2 < plan_nref)
+                sink_hold = 1'b1;
+            if (res_time[k + 1] - release_at > 8)
+                fail($sformatf("result %0d came %0d cycles after res_ready rose; its search did not run in the stall",
+                               k + 1, res_time[k + 1] - release_at));
+            check_status_steps(start_count);
+        end
         check_status(xfer_count, "after the stall");
         settle(1000);
     endtask
@@ -1392,6 +1446,8 @@ module nowra_ime_tb;
 
     task automatic run_core_reset();
         int probe;
+        int released;
+        int deadline;
         ring_nodes = 1'b0;
 
         // Reset after each fill word
@@ -1473,6 +1529,35 @@ module nowra_ime_tb;
             fail("weights case has no probe reference");
         core_probe(probe, 1);
         core_probe(probe, 0);
+
+        // Ring clock slowed within the crossing's rule, and a core reset
+        // placed just after a ring edge. The configuration request toggle
+        // is then cleared for less than a ring period, and the core must
+        // still reload the configuration before its next reference.
+        if (reg_weight != 8'd4)
+            set_weight(4);
+        ring_period_ns = SLOW_RING_NS;
+        check_status(xfer_count, "with the ring clock slowed");
+        plan_clear();
+        plan_add_case(CASE_WORKLOAD, 5, 1);
+        @(posedge ring_clk);
+        restart_blk   = -1;
+        core_reset_at = cyc;
+        wait_core_reset_done();
+        core_weight = int'(reg_weight);
+        released    = cyc;
+        deadline    = cyc + int'(HANDSHAKE_RING * ring_period_ns / period_ns) + FILL_WORDS + REF_CYCLES
+                      + RESULT_LATENCY + 40;
+        start_plan(1'b1);
+        while (res_pos < 1 && cyc < deadline)
+            @(posedge clk);
+        if (res_pos < 1)
+            fail($sformatf("no result by %0d cycles after a core reset with the ring clock at %0.1f ns",
+                           deadline - released, ring_period_ns));
+        wait_results(plan_nref);
+        check_status(xfer_count, "after a core reset with the ring clock slowed");
+        ring_period_ns = RING_PERIOD_NS;
+        ring_cycles(4);
         settle(1000);
     endtask
 
@@ -1630,6 +1715,7 @@ module nowra_ime_tb;
 
     task automatic run_ring_reset();
         int probe;
+        int single;
         ring_nodes = 1'b0;
         probe = -1;
         for (int i = 1; i < case_refs[CASE_WEIGHTS]; i++) begin
@@ -1661,6 +1747,24 @@ module nowra_ime_tb;
         check_status(xfer_count, "after a ring reset during a reference");
         set_weight(int'(c_weight[probe - 1]));
         ring_reset_round(1, probe);
+
+        // Rounds three and four: a lone result before each changes the number
+        // of status handshakes by one, so the ring resets meet the core's
+        // status toggle in both states
+        single = -1;
+        for (int b = case_blk0[CASE_DIRECTED]; b < case_blk0[CASE_DIRECTED] + case_blks[CASE_DIRECTED]; b++)
+            if (block_count[b] == 1 && single < 0)
+                single = b;
+        if (single < 0)
+            fail("directed case has no one-reference block");
+        for (int round = 0; round < 2; round++) begin
+            plan_clear();
+            plan_add(single);
+            run_plan(1'b1);
+            check_status(xfer_count, "after a lone result");
+            set_weight(int'(c_weight[probe - 1]));
+            ring_reset_round(round, probe);
+        end
         settle(1000);
     endtask
 
