@@ -19,7 +19,7 @@ include tb/bench.mk
 
 # Layout flow
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
 
 .PHONY: all test ci signoff-function equiv-placed early clean
 all: place
