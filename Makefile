@@ -21,7 +21,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: all test ci signoff-function equiv-placed early clean
+.PHONY: all test ci signoff signoff-function equiv-placed early clean
 all: place
 
 # Continuous integration
@@ -37,6 +37,16 @@ equiv-placed: flow-ci
 
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Whole sign-off from the committed files: layout to GDS, hand-off views, the
+# project's own checks and the sign-off command, reporting every failure
+signoff: backend handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	signoff run signoff/nowra_ime.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: all passed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,7 +33,11 @@ set_case_analysis $scan_level [get_ports {scan_en scan_mode}]
 # Environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views written for hand-off leave the driver out, because a view
+# would otherwise count the driving cell into every arc of its ports.
+if {![info exists ::handoff_views] || !$::handoff_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation
@@ -75,9 +79,11 @@ foreach {clock delay ports} $budgets {
 # ----------------------------------------------------------------------------
 
 # The resets get an arrival at the clock edge only so that no input is left
-# without one. The bounds below replace it on every path.
-set_input_delay {*}[dict get $outside clk]      0 [get_ports rst_n]
-set_input_delay {*}[dict get $outside ring_clk] 0 [get_ports ring_rst_n]
+# without one. The bounds below replace it on every path. It is given against
+# the clock alone, with no reference pin, because a reference pin would add
+# the tree's latency to the reset-to-ready bounds once the tree is built.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # rst_n and ring_rst_n are asynchronous. Each reaches the asynchronous pins
 # of its reset synchronizer and, in shift, the whole domain through the scan

@@ -143,3 +143,23 @@ own-checks-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 	! python3 scripts/check_slvt.py $(BACKEND_DIR)/bad/slvt.def $(CHECK_LEFS)
 	! python3 scripts/scan_sim.py $(FINAL_NETLIST) $(addprefix --liberty ,$(SCAN_LIBERTY)) \
 	    --model tb/models/fakeram7_64x256.v --work $(BACKEND_DIR)/bad/scan --threads $(SCAN_THREADS) --cut 3:100
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(BACKEND_DIR)/8_final.odb $(FINAL_GDS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in SS TT FF; do \
+	    echo "handoff: $$corner"; \
+	    BACKEND_BUILD=$(abspath $(BACKEND_DIR)) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	        FLOW_SDC=constraints/func.sdc \
+	        $(PNR) flow/handoff.tcl > $(BACKEND_LOGS)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(BACKEND_LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(CLOCK_REPORT) $(HANDOFF_DIR)/
+	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/nowra_ime.limits.toml"
+include = ["signoff/nowra_ime.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -27,6 +27,38 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.cfg_toggle_reg", "u_ring_node.started", "u_cfg_sync.ring_cfg_request_seen", "u_cfg_sync.ring_status_seen", "u_cfg_sync.status_toggle", "u_cfg_sync.cfg_request_toggle"]
+reason = "toggles of the configuration, status and request handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.weight", "u_ring_node.enable", "u_cfg_sync.status_hold"]
+reason = "held words, copied only in the cycle after their synchronized toggle changes (the specification, section 7.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "ring reset into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "the synchronizer asserts its output at once through its flops' asynchronous clear, so the raw reset reaches the synchronous resets of its domain and the ready and valid gates while it asserts; every such register is then held in reset for at least two more edges, and the release is synchronized (the specification, section 2.3)"
 
 # Scan
 
@@ -55,6 +87,10 @@ output_ns = [0.0, 2.5]
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+# 7 accessed at 2.5 mW and 11 idle at 0.1 mW is 18.6 mW at most, spread evenly
+macro_mw.fakeram7_64x256 = 1.04
 
 # Structure
 
