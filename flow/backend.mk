@@ -56,7 +56,7 @@ $(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/5_cts.odb flow/route.tcl $(BACKEND_CO
 	@grep -h '^route: ' $(BACKEND_LOGS)/route.log
 
 $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: \
-        $(BACKEND_DIR)/7_route.odb flow/finish.tcl $(BACKEND_COMMON)
+        $(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)
 	$(call backend_step,finish)
 	@grep -h '^finish: ' $(BACKEND_LOGS)/finish.log
 
