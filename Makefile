@@ -30,7 +30,7 @@ test: ci
 ci: model-check signoff-function flow-ci equiv-placed early check-floorplan
 
 signoff-function:
-	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
 equiv-placed: flow-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)

@@ -482,20 +482,23 @@ paths stay timed. In ``shift`` every port has 4.0 ns.
 -----------
 
 The core is a 3:2 rectangle sized for a utilization of 52%, with standard
-cells and macros counted over the core at the start of placement. The outline
-rests on the estimate below. At RTL freeze the synthesized cell area replaces
-the standard cell line and the outline is derived again.
+cells, taps and macros counted over the core at the start of placement. The
+plan rested on an estimate of about 50,000 cells and 7,000 um2. At RTL freeze
+the synthesized netlist at ``COLUMNS = 10`` replaces it, with each flop
+counted at the area of its scan twin, as given below.
 
 ========================================  ============  ================
 Item                                      Count         Area
 ========================================  ============  ================
-``fakeram7_64x256``, 33.25 x 46.8 um      18            28,010 um2
-Standard cells, about 0.14 um2 each       about 50,000  about 7,000 um2
-Cells and macros                                        about 35,010 um2
+``fakeram7_64x256``, 33.25 x 46.8 um      18            28,009.8 um2
+Standard cells, flops as scan flops       36,064        6,074.9 um2
+Well taps                                 6,416         about 0.3%
 ========================================  ============  ================
 
-At 52% the core needs 35,010 / 0.52 = about 67,300 um2. A 3:2 rectangle of
-that area is ``sqrt(1.5 x 67,300)`` = about 318 um wide and 212 um high.
+At 52% the core needs about 65,850 um2. A 3:2 rectangle of that area, on the
+row and site grid, is 314.280 um wide and 209.520 um high (776 rows of 5,820
+sites), and the die with its margin is 316.440 x 211.680 um. Utilization at
+the start of placement is 52.05%.
 
 9.2 Macros
 ----------
@@ -508,8 +511,8 @@ column turns its pins towards a channel.
 
 The two columns at each side face each other across a channel of about 20 um,
 so a side takes 2 x 33.25 + 20 = 86.5 um and the centre region between the
-sides is 318 - 2 x 86.5 = 145 um wide. Four stacked macros take 187.2 um of
-the 212 um height. The placement of the macros is given below. In ``R0`` the
+sides is 314.3 - 2 x 86.5 = 141.3 um wide. Four stacked macros take 187.2 um of
+the 209.5 um height. The placement of the macros is given below. In ``R0`` the
 pins are on the west edge of the macro and in ``MY`` on the east edge.
 
 ==================  ===========  =========  ==============================================
@@ -798,6 +801,6 @@ Scan chains                 16 on ``clk`` and 1 on ``ring_clk``, at most 800    
 
 Reset                       no control output unknown after reset                 project four-state simulation (planned)
 
-Size                        about 50,000 standard cells planned, ``COLUMNS``      synthesis record; 36,312 cells at
+Size                        about 50,000 standard cells planned, ``COLUMNS``      synthesis record; 36,064 cells at
                             from 7 to 10 chosen to come nearest                   ``COLUMNS = 10``, the nearest value
 ==========================  ====================================================  ========================================
