@@ -15,7 +15,7 @@ was then fixed. A later review of the plan added the cases DR-16 to DR-20.
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
 (``tb/nowra_ime_tb.sv``), and ``make model-check`` runs the reference model on
-every case at COLUMNS 7 to 10. Layout runs are recorded in ``runs/``.
+every case at COLUMNS 7 to 10. Layout runs are named as in their run records.
 
 =====  ====================================================  ========  ==================================================  ==================================
 ID     Failing case                                          Severity  Fix                                                 Covered by
@@ -73,37 +73,37 @@ DR-10  The last pass needs window columns 45 to 68 at        low       Columns b
        COLUMNS = 9 and 40 to 64 at COLUMNS = 10, beyond                with c of 48 or more never update a best candidate  built at COLUMNS = 10, where
        column 63.                                                      (specification, section 4.5).                       columns 48 and 49 are masked.
 
-DR-11  Every macro has 521 signal pins on M4, and M1 to M4   high      Outer and inner columns face each other across a    placement run, global route
-       are blocked over it. M5 and M7 run vertically, so               channel of about 20 um that holds each group's 4:1  congestion with no overflow
+DR-11  Every macro has 521 signal pins on M4, and M1 to M4   high      Outer and inner columns face each other across a    placement and global-route runs,
+       are blocked over it. M5 and M7 run vertically, so               channel of about 20 um that holds each group's 4:1  overflow still open
        only M6 crosses the inner column, with 731 tracks a             select, read register and write taps. Only the 256
        macro row and about 365 after the supply via stacks,            selected bits of each group cross the inner column
        fewer than the pins of one outer macro.                         (specification, section 9).
 
-DR-12  With the current block macros at y 59 to 153 um and   high      The inner columns turn their backs to the centre.   placement run, global route
-       8 um from the west inner pin edge, 1,240 to 1,975               The current block macros stand in the west of the   congestion
+DR-12  With the current block macros at y 59 to 153 um and   high      The inner columns turn their backs to the centre.   placement and global-route runs,
+       8 um from the west inner pin edge, 1,240 to 1,975               The current block macros stand in the west of the   overflow still open
        tracks remain for about 2,340 wires.                            centre region, pins east, clear of the crossing
                                                                        buses (specification, section 9).
 
-DR-13  At FF the SRAM inputs need 55 ps of hold plus 8 ps    high      SRAM clocks arrive about 25 ps before the flops at  clock tree and hold runs at SS and
-       of uncertainty against about 31 ps of flop                      FF and at most 45 ps before them at SS. Every SRAM  FF, clock report per sink class,
-       clock-to-output, 32 ps short and about 50 ps with               input is launched at least three buffer stages      hold buffer area check (all
-       OCV. An SRAM clock 50 ps early at FF is about 85 ps             away. Hold buffers, scan shift included, count      planned)
+DR-13  At FF the SRAM inputs need 55 ps of hold plus 8 ps    high      SRAM clocks arrive about 25 ps before the flops at  clock tree and hold runs, clock
+       of uncertainty against about 31 ps of flop                      FF and at most 45 ps before them at SS. Every SRAM  report per sink class, hold-area
+       clock-to-output, 32 ps short and about 50 ps with               input is launched at least three buffer stages      check
+       OCV. An SRAM clock 50 ps early at FF is about 85 ps             away. Hold buffers, scan shift included, count
        early at SS, beyond the 80 ps skew. Buffering all               against the cap (specification, sections 10 and
        4,752 inputs costs 1,100 to 1,390 um2, over the 10%             12).
        cap.
 
-DR-14  The ready outputs are gated by ``rst_n`` from the     medium    The reset to ready and synchronizer paths carry a   sign-off early run on the placed
-       south centre, up to 260 um away, and that path had              maximum delay with a written reason, and the gates  design (constrained paths,
-       no bound although every asynchronous input needs                are placed in the rows nearest their ports.         exceptions)
+DR-14  The ready outputs are gated by ``rst_n`` from the     medium    The reset to ready and synchronizer paths carry a   early sign-off run on the placed
+       south centre, up to 260 um away, and that path had              maximum delay with a written reason, and the gates  design and sign-off run F1
+       no bound although every asynchronous input needs                are placed in the rows nearest their ports.         (constrained paths, exceptions)
        one.
 
-DR-15  The register to SRAM budget of 870 ps left out the    low       Every budget is 943 ps less uncertainty, setup and  placement run, timing by path
+DR-15  The register to SRAM budget of 870 ps left out the    low       Every budget is 943 ps less uncertainty, setup and  placed and routed timing by path
        55 ps SRAM setup and up to 45 ps of early SRAM                  planned skew, then less 5% for OCV (specification,  group
        clock.                                                          section 12).
 
-DR-16  The clock insertion had only a ceiling. With the      high      A nominal clock arrival at the port registers is    rule written, with the clock tree
-       neighbours at 330 ps and the block at 220 ps, fill              set per corner, common to the block and its         run and the port register arrival
-       data leaves the fetcher at 330 + 519 = 849 ps and is            neighbouring stages (300 ps at SS, 190 ps at FF,    check planned
+DR-16  The clock insertion had only a ceiling. With the      high      A nominal clock arrival at the port registers is    clock report, port register
+       neighbours at 330 ps and the block at 220 ps, fill              set per corner, common to the block and its         arrival check
+       data leaves the fetcher at 330 + 519 = 849 ps and is            neighbouring stages (300 ps at SS, 190 ps at FF,
        captured at 943 + 220 = 1,163 ps, which leaves 314              each within 25 ps), beside the 350 ps cap. Port
        ps instead of the 424 ps assumed. Results need 110              constraints count from the mean arrival, and a
        ps more hold than was checked.                                  project script checks the least and greatest
@@ -131,3 +131,28 @@ DR-20  After a reset of one domain alone, ``STATUS`` could   medium    The core 
        had flipped an odd or an even number of times.                  for a fresh status through a request toggle
                                                                        (specification, section 7.3).
 =====  ====================================================  ========  ==================================================  ==================================
+
+The figures of the layout cases are given below, with the record of each by
+title and section. Slack on paths to and from the SRAMs rests on the
+typical-only SRAM view, so it is an estimate.
+
+============  ===================================================  =========  ============================================
+Case          Figure                                               Result     Record
+============  ===================================================  =========  ============================================
+DR-11, DR-12  global route overflow of 110 gcell edges at the      open       Whole Sign-Off, Run F1, section 1, and
+              flow's 25% capacity reduction, detailed route                   Nowra-IME Back-End Runs, section 4.2
+              then clean
+
+DR-13         SRAM clocks 37 ps ahead of the flops at SS and       met        Nowra-IME Back-End Runs, sections 3 and 4.3
+              22 ps at FF, skew 67 ps at SS and 43 ps at FF,
+              hold buffers 4.1% of the cell area
+
+DR-14         constrained paths and exceptions passed on the       met        Placement Run Record, section 7, and
+              placed design and in run F1                                     Whole Sign-Off, Run F1, section 1
+
+DR-15         no negative setup slack in any path group, placed    met        Placement Run Record, section 5, and
+              and routed (+41 ps worst in run F1)                             Whole Sign-Off, Run F1, section 1
+
+DR-16         port registers at 281 to 300 ps at SS and 180 to     met        Nowra-IME Back-End Runs, section 4.3
+              191 ps at FF
+============  ===================================================  =========  ============================================

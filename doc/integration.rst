@@ -10,10 +10,10 @@ Nowra-IME Integration Notes
 1 Design
 ========
 
-``nowra_ime`` is a flat hard block of about 318 by 212 um in ASAP7, with 18
+``nowra_ime`` is a flat hard block of 316.44 by 211.68 um in ASAP7, with 18
 ``fakeram7_64x256`` macros inside. The transcoder chip carries eight instances,
-each serving two 1080i60 channels. The outline rests on an estimate of the
-cell area and is fixed at RTL freeze (the specification, section 9.1). The
+each serving two 1080i60 channels. The outline is derived from the synthesized area at RTL freeze (the
+specification, section 9.1). The
 function is given by the specification and the ports, words and order rules by
 the document "Nowra-IME Interface".
 
@@ -94,15 +94,16 @@ The block builds its ``clk`` tree to a nominal arrival at its port registers,
 the registers that launch or capture the ``seed_``, ``fill_``, ``cur_`` and
 ``res_`` ports. The neighbouring stages must build their own trees to the same
 nominal at their port registers, so that a hand-off between the stages carries
-no skew budget. The figures are given below.
+no skew budget. The figures are given below, with those of the routed block
+from its clock report.
 
-================================================  ====================  ====================
-Quantity                                          SS                    FF
-================================================  ====================  ====================
-Arrival at the port registers                     300 ps within 25 ps   190 ps within 25 ps
-Insertion delay to every flop and SRAM clock pin  at most 350 ps        at most 350 ps
-Skew over all sinks                               at most 80 ps         at most 80 ps
-================================================  ====================  ====================
+================================================  ====================  ====================  ==============  ==============
+Quantity                                          SS                    FF                    Routed, SS      Routed, FF
+================================================  ====================  ====================  ==============  ==============
+Arrival at the port registers                     300 ps within 25 ps   190 ps within 25 ps   281 to 300 ps   180 to 191 ps
+Insertion delay to every flop and SRAM clock pin  at most 350 ps        at most 350 ps        304 ps          193 ps
+Skew over all sinks                               at most 80 ps         at most 80 ps         67 ps           43 ps
+================================================  ====================  ====================  ==============  ==============
 
 ``clk`` enters at the centre of the south edge. ``ring_clk`` has its own small
 tree, and in ``shift`` both clocks run at 100 MHz.
@@ -132,22 +133,24 @@ The minimum outside delay is 0 on every port. Every port is driven by a
 7 Hand-off Views
 ================
 
-The views below make up the hand-off. None of them has been built yet, so
-every one is planned. Figures in the Liberty views that rest on the
-typical-only SRAM view are estimates.
+The hand-off views are built by ``make handoff`` into ``build/handoff/`` and
+are listed below. Each Liberty model is written in a session of its own,
+without the port driving cell. The SRAM view is typical-only, so the Liberty
+figures that rest on it are estimates.
 
-==============  ==============================================================  ========
-View            Content                                                         Status
-==============  ==============================================================  ========
-GDS             the routed block with the macros merged                         planned
-LEF             abstract with pins and routing blockages                        planned
-Liberty         timing model at SS, TT and FF                                   planned
-Netlist         final Verilog netlist                                           planned
-SPEF            parasitics extracted from the routed block, per corner          planned
-SDC             constraints for ``func`` and for ``shift``                      planned
-Clock report    insertion delay and skew per sink class (flops, SRAM clock      planned
-                pins) at SS and FF
-==============  ==============================================================  ========
+==============  ==============================================================
+View            Content
+==============  ==============================================================
+GDS             the routed block with the macros merged
+LEF             abstract with pins and routing blockages
+Liberty         timing models at SS, TT and FF
+Netlist         final Verilog netlist
+SPEF            parasitics extracted from the routed block
+SDC             constraints for ``func`` and for ``shift``
+Clock report    insertion delay and skew per sink class (flops, SRAM clock
+                pins) at SS and FF, and the least and greatest arrival at the
+                port registers
+==============  ==============================================================
 
 8 Power
 =======
@@ -165,8 +168,13 @@ SRAM accesses in one cycle            at most 5 reads and 2 writes
 Static drop                           at most 3% of the supply on each rail
 ====================================  ==============================================
 
-The drop is computed with the grid fed at flip-chip bumps on a 50 um pitch for
-each rail, with VDD and VSS offset by half a pitch. Each bump is a 16 um pad on
-the block's M9 straps. The chip's bump plan must match these positions, or the
-drop must be computed again. Inside the block, signals use M1 to M7 and the
-supply straps M8 and M9 (the specification, section 11).
+The drop is computed with the grid fed at flip-chip bumps, each a 16 um pad on
+the block's M9 straps. Both rails have their bump columns at the same x, every
+50 um from the west outer macro column (x = 8.2 um from the lower left corner
+of the die). Bump rows are 50 um apart, and the VSS rows are offset from the
+VDD rows by half a pitch along y. The chip's bump array must be aligned to the
+block in this way, or the drop must be computed again.
+
+With these bumps and M8 carried across the channels, the drop is 6.5% on VDD
+and 4.7% on VSS, still above the 3% limit. Inside the block, signals use M1 to
+M7 and the supply straps M8 and M9 (the specification, section 11).

@@ -605,8 +605,8 @@ registers, and a script of the project checks their least and greatest
 arrival against the nominal.
 
 The early SRAM clock serves hold at the SRAM inputs (section 12.2). It lies
-within the 80 ps skew window. The insertion delay at SS is estimated at 280 to
-340 ps, so the tree has little margin under the 350 ps cap.
+within the 80 ps skew window. The routed tree gives about 304 ps of insertion
+at SS, so it has little margin under the 350 ps cap.
 
 10.2 Ring clock and scan shift
 ------------------------------
@@ -648,8 +648,13 @@ the inner SRAMs would otherwise lose most of their feed.
 
 The static drop is computed with the grid fed at the chip's flip-chip bumps.
 These are assumed on a 50 um pitch for each rail, with VDD and VSS offset by
-half a pitch, each bump a 16 um pad on the M9 straps. The drop must not exceed
-3% of the supply on each rail, at the power of the testbench's workload run.
+half a pitch along y, each bump a 16 um pad on the M9 straps. The bump columns
+of both rails start at x = 8.2 um from the die's lower left corner, so that
+every macro column has a column of both rails above it. The drop must not
+exceed 3% of the supply on each rail, at the power of the testbench's workload
+run. The SRAMs are charged 1.04 mW each on top of their Liberty power, the
+even share of 18.6 mW, which is the most that the estimates of section 11.3
+give in one cycle.
 
 11.3 Estimate
 -------------
@@ -741,8 +746,11 @@ not exceed 25% of the cells.
 ==========
 
 The block is signed off against the targets below. A check named in the last
-column is either a check of the sign-off command or a script of the project.
-The project's scripts marked planned are not built yet.
+column is either a check of the sign-off command or one of the project's own
+checks, which run with ``make own-checks`` apart from the four-state check
+(``make xcheck``). The clock report measures the final layout with its
+extracted parasitics at SS and FF, and the floorplan check reads both the
+placed and the final DEF.
 
 ==========================  ====================================================  ========================================
 Target                      Value                                                 Check
@@ -766,26 +774,24 @@ Port delays outside         ``seed_`` 377 ps, ``cur_`` 424 ps, ``fill_`` 519 ps,
 
 Port driver and load        ``BUFx4_ASAP7_75t_L``, 5 fF                           sign-off (sdc, electrical)
 
-Port register arrival       300 ps at SS and 190 ps at FF, each within 25 ps      project script on the built tree
-                                                                                  (planned), sign-off (clocks) for the
+Port register arrival       300 ps at SS and 190 ps at FF, each within 25 ps      clock report, least and greatest
+                                                                                  arrival, sign-off (clocks) for the
                                                                                   spread
 
-Insertion delay             at most 350 ps to every flop and SRAM clock pin at    project script, clock report per sink
-                            SS and FF                                             class (planned)
+Insertion delay             at most 350 ps to every flop and SRAM clock pin at    clock report per sink class
+                            SS and FF
 
-Skew                        at most 80 ps                                         project script, clock report per sink
-                                                                                  class (planned)
+Skew                        at most 80 ps                                         clock report per sink class
 
-Hold buffers                under 10% of the cell area, scan shift included       project script (planned)
+Hold buffers                under 10% of the cell area, scan shift included       hold-area check
 
-SLVT cells                  at most 25% of the cells                              project script (planned)
+SLVT cells                  at most 25% of the cells                              SLVT check
 
-Outline                     3:2, 52% utilization at the start of placement        project floorplan check (planned)
+Outline                     3:2, 52% utilization at the start of placement        floorplan check
 
-Pins, macros, blockages     sections 9.2, 9.4 and 9.5                             project floorplan check (planned)
+Pins, macros, blockages     sections 9.2, 9.4 and 9.5                             floorplan check
 
-Routing layers              signals on M1 to M7, supplies on M8 and M9            sign-off (routing), project floorplan
-                                                                                  check (planned)
+Routing layers              signals on M1 to M7, supplies on M8 and M9            sign-off (routing), floorplan check
 
 Static IR drop              at most 3% on each rail                               sign-off (ir)
 
@@ -795,11 +801,11 @@ Throughput                  at most 2,165 cycles a two-reference block, and the 
                             sustained workload within 2% of ``PASSES x 136``      workload run
                             cycles a reference
 
-Scan chains                 16 on ``clk`` and 1 on ``ring_clk``, at most 800      project chain check and scan shift
-                            flops each, none ending on a synchronizer's first     simulation (planned)
-                            stage
+Scan chains                 16 on ``clk`` and 1 on ``ring_clk``, at most 800      floorplan check, scan shift
+                            flops each, none ending on a synchronizer's first     simulation of the final netlist
+                            stage                                                 through all 17 chains
 
-Reset                       no control output unknown after reset                 project four-state simulation (planned)
+Reset                       no control output unknown after reset                 four-state check
 
 Size                        about 50,000 standard cells planned, ``COLUMNS``      synthesis record; 36,064 cells at
                             from 7 to 10 chosen to come nearest                   ``COLUMNS = 10``, the nearest value
