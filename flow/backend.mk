@@ -151,7 +151,7 @@ own-checks-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 HANDOFF_DIR ?= $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: $(BACKEND_DIR)/8_final.odb $(FINAL_GDS) flow/handoff.tcl
+handoff: $(BACKEND_DIR)/8_final.odb $(FINAL_GDS) $(CLOCK_REPORT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in SS TT FF; do \
 	    echo "handoff: $$corner"; \
