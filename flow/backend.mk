@@ -163,3 +163,12 @@ handoff: $(BACKEND_DIR)/8_final.odb $(FINAL_GDS) $(CLOCK_REPORT) flow/handoff.tc
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(CLOCK_REPORT) $(HANDOFF_DIR)/
 	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Grid trial
+# ----------------------------------------------------------------------------
+
+.PHONY: grid-trial
+grid-trial: $(BACKEND_DIR)/8_final.odb flow/grid_trial.tcl flow/pdn_channels.tcl
+	$(call backend_step,grid_trial)
+	@grep -h '^pdn: ' $(BACKEND_LOGS)/grid_trial.log
