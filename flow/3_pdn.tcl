@@ -38,9 +38,12 @@ add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $strap_layer_v -width $strap_width -spacing $pair_gap \
     -pitch $pair_pitch -offset $pair_offset -extend_to_boundary
 
-# Cuts above M6 need a wider pitch than the via rules give.
+# Cuts above M6 need a wider pitch than the via rules give. A stack from a
+# rail to a 1 um M9 strap would leave 0.94 um M7 pads, over the 0.64 um
+# largest horizontal width of M7, so the stacks take at most four columns.
+set stack_columns 4
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers [list M2 $strap_layer_v] -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core_grid -layers [list M2 $strap_layer_v] -cut_pitch $upper_cut_pitch -max_columns $stack_columns
 
 # ----------------------------------------------------------------------------
 # SRAM grid
@@ -52,7 +55,7 @@ define_pdn_grid -name sram_grid -macro -cells [list $sram_master] -voltage_domai
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram_grid -layer $strap_layer_h -width $strap_width \
     -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid sram_grid -layers [list M4 $strap_layer_v] -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid sram_grid -layers [list M4 $strap_layer_v] -cut_pitch $upper_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid sram_grid -layers [list $strap_layer_h $strap_layer_v] -cut_pitch $upper_cut_pitch
 
 pdngen
@@ -87,11 +90,7 @@ set inner_east {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lassign [box_of $inst] x0 y0 x1 y1
-    set current 0
-    foreach pattern $cur_patterns {
-        if {[regexp $pattern [$inst getName]]} { set current 1 }
-    }
-    if {$current} {
+    if {[is_cur_macro $inst]} {
         set cur_x1 [expr {max($cur_x1, $x1)}]
         set cur_y0 [expr {min($cur_y0, $y0)}]
         set cur_y1 [expr {max($cur_y1, $y1)}]
@@ -120,6 +119,29 @@ foreach band $bands {
     puts [format "pdn: crossing band x %.2f to %.2f, y %.2f to %.2f" $x0 $x1 $y0 $y1]
 }
 
+# ----------------------------------------------------------------------------
+# Pin faces
+# ----------------------------------------------------------------------------
+
+# Straps that lie over a pin edge (at 0.1 to 1.2 um from it on four of the
+# five columns) put a stack on every supply pin along the whole edge. Their
+# M5 to M7 pads left the routing cells there 3 or 4 of 6 M6 tracks, where
+# the 512 signal pins of the macro come up from M4.
+set faces {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {[$inst getOrient] in {R0 MX}} {
+        lappend faces [list $x0 $y0 [expr {$x0 + $pin_escape_depth}] $y1]
+    } else {
+        lappend faces [list [expr {$x1 - $pin_escape_depth}] $y0 $x1 $y1]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stack removal
+# ----------------------------------------------------------------------------
+
 # Stack parts are the vias from M4 up and the small pads on M5 to M8. The M8
 # straps and their crossings with M9 are wider and stay.
 set macro_boxes [lmap inst [$block getInsts] {
@@ -135,6 +157,7 @@ proc inside {x y boxes} {
 }
 
 set removed 0
+set face_removed 0
 foreach net_name [list $power_net $ground_net] {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -151,14 +174,20 @@ foreach net_name [list $power_net $ground_net] {
             set x [microns [$sbox xCenter]]
             set y [microns [$sbox yCenter]]
             set macro [inside $x $y $macro_boxes]
-            if {$macro eq "" || [inside $x $y $bands] eq ""} continue
+            if {$macro eq ""} continue
+            if {[inside $x $y $faces] ne ""} {
+                odb::dbSBox_destroy $sbox
+                incr face_removed
+                continue
+            }
+            if {[inside $x $y $bands] eq ""} continue
             if {int(($y - [lindex $macro 1]) / $stripe_period) % $band_keep == 0} continue
             odb::dbSBox_destroy $sbox
             incr removed
         }
     }
 }
-puts "pdn: $removed SRAM stack shapes removed from crossing bands"
+puts "pdn: $removed SRAM stack shapes removed from crossing bands, $face_removed from pin faces"
 
 # ----------------------------------------------------------------------------
 # Checks

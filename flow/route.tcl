@@ -109,6 +109,8 @@ detailed_route \
 # Hold read on the global routes moves by up to 5 ps once the wires are drawn.
 # Ends left under the margin are padded again: the fill gives way, the
 # new cells are legalized and routed, and the rows are filled once more.
+# A pad on a cur_ input lands at the port end of a wire of over 80 um to its
+# register, and its slew reached 0.45 ns, so slew is repaired once more.
 proc extracted_timing {label} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::backend_dir/7_route.spef
@@ -124,6 +126,7 @@ if {[sta::worst_slack -min] < $routed_hold_margin} {
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
     repair_timing -hold -hold_margin $routed_hold_margin
     set_dont_use $dont_use
+    repair_electrical
     detailed_placement
     global_route -end_incremental
     detailed_route \

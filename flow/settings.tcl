@@ -72,8 +72,8 @@ set tap_distance    25.0
 set pin_layer_ns    M5
 set pin_layer_we    M6
 set edge_keepout    4.0
-set cur_pin_tracks  2
-set res_pin_tracks  2
+set cur_pin_tracks  3
+set res_pin_tracks  3
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -94,6 +94,10 @@ set upper_cut_pitch 0.114
 set band_use        0.5
 set band_keep       4
 set stripe_period   0.768
+# A strap over a macro's pin edge would stack onto every supply pin along it.
+# No stack stands within pin_escape_depth of the pin edge, which clears the
+# two columns of routing cells (0.57 um each) that the pins escape through.
+set pin_escape_depth 1.2
 
 # ----------------------------------------------------------------------------
 # Routing and placement
@@ -103,6 +107,7 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set power_layers    {M1 M2 M8 M9}
 set place_density   0.45
+set cur_fence_depth 10.0
 
 # The platform's barred cells, and flops and latches with no scan twin
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
@@ -165,6 +170,13 @@ proc connect_supplies {} {
     add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
     add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
     global_connect
+}
+
+proc is_cur_macro {inst} {
+    foreach pattern $::cur_patterns {
+        if {[regexp $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
 }
 
 proc ports_like {pattern} {

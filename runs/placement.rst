@@ -297,3 +297,201 @@ Hold was not repaired, and it reads -10.9 ps at ideal clocks on input paths.
 No clock tree, detailed routing or extraction was run, and the static drop
 above is an estimate with assumed activity. The via spacing of the grid was
 not checked against the design rules, since no routed database exists yet.
+
+9 Overflow at the Pin Faces
+===========================
+
+9.1 Cause
+---------
+
+With the clock tree and the route stage in place, the global route before
+detailed routing overflowed on 110 gcell edges (124 tracks), 117 of the
+tracks on M6. Every cluster lay in the column of gcells just inside a macro
+pin edge, as shown below for the starting run (run 10 of section 9.3).
+
+==========================  ===============  ==============  ==========
+Pin edge                    x (um)           y (um)          Edges
+==========================  ===============  ==============  ==========
+West outer column           32.5 to 33.6     113 to 116      4
+West inner column           53.6 to 55.3     59 to 178       43
+Current block macros        120.8 to 121.4   79 to 135       25
+Centre                      155.6 to 159.6   117 to 155      6
+East inner column           259.9 to 261.6   15 to 160       32
+==========================  ===============  ==============  ==========
+
+Over a macro only M6 carries horizontal routes, at 6 tracks a gcell after
+the capacity reduction. The overflowing gcells had 3 or 4::
+
+    violation type: Horizontal congestion
+        comment: capacity:3 usage:5 congestion:2
+        bbox = (120.8400, 79.8000) - (121.4100, 80.3700) on Layer -
+
+Two causes were found. First, on four of the five pin edges an M9 strap lies
+over the edge itself (the ground strap 0.36 um into the current block macros,
+others 0.1 to 1.2 um inside), and the SRAM grid drops a stack onto every
+supply pin under it, one every 0.768 um along the whole 46.8 um edge. Their
+M5 to M7 pads take the tracks on which the 512 signal pins come up from M4.
+The east outer column, whose nearest strap lies 1.25 um inside the edge, had
+no overflow.
+
+Second, the nets that arrived there came from behind the macros. The 256
+registers that take ``cur_data`` were placed in the west channel at x 38 to
+52 um, between the port and the macros, where any place gives the same wire
+length. Each drives ``wd_in`` of both current block macros, so 256 nets
+crossed the west inner column and the current block macros on M6 and came
+down to the pins at the east edge over the macro. The same holds for the
+window fill data, whose buffers were placed in the centre behind the inner
+columns (x 227.6 and about 90 um), so that the write nets reached the pins
+of the east inner column through its pin edge.
+
+9.2 Changes
+-----------
+
+The changes below are in the flow.
+
+1. No SRAM supply stack stands within 1.2 um of a macro's pin edge, two of
+   the router's 0.57 um gcells (6,048 stack shapes). Every macro keeps stacks
+   on at least two straps of each net, and the grid check passes.
+2. The registers that take the ``cur_`` inputs and the inverters they drive
+   (512 cells) are fenced at x 126.91 to 136.91 um, 5 um in front of the
+   current block macros, between the write data pins of the lower macro
+   (top at y 90.31 um) and of the upper one (bottom at y 125.95 um). The
+   placer keeps all other cells out of a fence, so the fronts of the write
+   pins stay open for the hold buffers on these nets.
+3. The ``cur_`` and ``res_`` pins stand at every third M6 track in place of
+   every second, over 49.4 and 24.8 um. The crossing bands of the grid
+   follow them (y 81.15 to 130.53 and 93.44 to 118.24 um), within the space
+   between the read bands that the specification's section 9.4 gives them.
+4. The hold repair on extracted wires is followed by a slew repair. Its pads
+   on ``cur_`` inputs landed at the port end of the 80 um wire to the fenced
+   register and broke the sign-off's slew limit (16 pins, up to 0.454 ns
+   against 0.32 ns).
+
+9.3 Runs
+--------
+
+The runs were made on one netlist (36,064 cells from synthesis) with the
+flow through the route stage at 8 threads. The first figure under overflow
+is the global route after the clock tree, the second the route after repair
+that the target judges. Slack is at SS and hold at FF in ``func``, after the
+hold repair on extracted wires. Area is the design area after placement.
+
+====  ==================================================  =========  ========  ======  =======  ======
+Run   Change                                              Overflow   WNS (ps)  TNS     Hold     Area
+====  ==================================================  =========  ========  ======  =======  ======
+10    flow as committed, stacks of four columns           120 / 110  +32.7     0       +14.7    34,696
+11    pin edges without stacks, fence level with the      84 / 58    +36.6     0       +13.1    -
+      ``cur_`` pins
+12    ``cur_`` and ``res_`` pins at three tracks          67 / 62    +34.4     0       +14.3    34,715
+13    fence over the write pins of both macros            64 / 86    -         -       -        34,737
+14    fence between the write pins                        34 / 63    +37.8     0       +12.7    34,711
+15    fill registers fenced above the macro stacks        46 / 65    +47.7     0       +13.5    34,715
+16    a fill tap buffer for each channel, fenced above    29 / 41    +27.4     0       +12.9    34,731
+      its channel
+17    run 16 with the taps kept                           40 / 83    +29.3     0       +12.5    34,827
+18    run 14 with the slew repair after hold repair       34 / 63    +37.8     0       +12.7    34,711
+====  ==================================================  =========  ========  ======  =======  ======
+
+In run 12 the fence's lower edge met the write pins of the lower macro, and
+its 256 hold buffers were packed below the fence: 25 vertical edges
+overflowed there. Run 13 stopped at extraction after detailed routing, on
+two nets whose metal touched another net. In run 15 one fence held all 256
+fill registers, since each drives all sixteen window macros, and it raised
+the overflow at the current block pins. Runs 15 to 17 were dropped. The
+placer took the taps of run 16 out and buffered those nets itself, so its
+fences stayed empty, and its lower overflow was not traced to a cause. Run 17
+kept the taps, its placed setup slack fell to -4.5 ps, and its final
+extraction also stopped on a short. Run 18 is the flow as it stands, with the placement of
+run 14.
+
+The figures of the starting run and of run 18 are compared below.
+
+=====================================  ======================  ======================
+Figure                                 Run 10                  Run 18
+=====================================  ======================  ======================
+Overflow after the clock tree          120 edges, 135 tracks   34 edges, 34 tracks
+Overflow before detailed routing       110 edges, 124 tracks   63 edges, 63 tracks
+Of which on M6                         117 tracks              57 tracks
+Router violations                      0                       0
+Setup WNS, flow, SS                    +32.7 ps                +37.8 ps
+Hold WNS, flow, FF                     +14.7 ps                +12.7 ps
+Sign-off slack, every mode and corner  not run                 +47.5 ps setup, +7.0 ps hold
+Sign-off electrical                    not run                 passed (13 of 13)
+Utilization at start of placement      52.05%                  52.05%
+Standard cells, routed                 48,435                  47,027
+Design area, routed                    35,256 um2              35,156 um2
+Hold cells                             4,159, 3.94%            3,767, 3.51%
+SLVT cells                             8.18%                   6.14%
+Drop estimate, worst VDD and VSS       9.18%, 9.42%            9.65%, 11.25%
+Drop estimate, worst SRAM              1.43%, 1.42%            1.55%, 3.62%
+=====================================  ======================  ======================
+
+The drop estimate is that of section 4.7, with the straps as sources. Its
+worst SRAM figure is the upper current block macro on VSS. That macro lost
+the stacks of the strap over its pin edge, and the wider band keeps one
+stack pair in four over half of its height. At the specification's 50 mW the
+estimate scales to about 1.1%. The floorplan check passes (15 of 15) on the
+placed and on the routed layout.
+
+In run 18 the overflow left before detailed routing is 1 track over on each
+edge. It lies at the pin edges as shown below.
+
+==========================  ======
+Place                       Edges
+==========================  ======
+East inner column edge      22
+West inner column edge      9
+West channel                6
+Over the west inner column  6
+Over the east inner column  6
+Current block macros        5
+West outer column edge      4
+East channel                3
+Centre                      2
+==========================  ======
+
+The east inner edge clusters at the write pins of the second and third rows
+(y 126 to 136 and 178 to 180 um)::
+
+    violation type: Horizontal congestion
+        comment: capacity:6 usage:7 congestion:1
+        bbox = (261.0600, 129.3900) - (261.6300, 129.9600) on Layer -
+
+Of the 226 nets on the overflowing edges at the pin edges in run 14, 118
+were window fill data driven by buffers behind the inner columns.
+
+9.4 Grid Stacks and M7 Width
+----------------------------
+
+The stacks from the rails and from the SRAM supply pins to the 1.0 um M9
+straps now take four cut columns. In the routed DEF of run 18 the grid
+draws M7 only in the via arrays listed below, with no M7 wire.
+
+==============================  ==========  ======
+Via                             M7 width    Count
+==============================  ==========  ======
+Rail stacks, V6 and V7          0.374 um    9,792
+SRAM stacks, V6 and V7          0.374 um    2,652
+==============================  ==========  ======
+
+The deck's own M7.W.2 operation, an opening of 0.32 um in x, found no
+marker on the M7 layer of the whole GDS of run 18 (24,364 polygons). The
+sign-off's drc passed on run 16, whose grid in the routed DEF is the same,
+on 141 of the 704 windows (3 of 3 items, 75,145 markers in rules that stock
+blocks break too). The grid check found every shape of both nets connected.
+A cut row of four in place of nine raises the resistance of each stack. Its
+effect is inside the drop estimate above, which was not separated from that
+of the stacks removed at the pin edges.
+
+9.5 Not Met or Not Checked
+--------------------------
+
+The overflow before detailed routing is not zero, so the target is still
+missed and the route stage still needs its overflow switch. The fill data
+path is the next cause to remove, for instance with a write data tap for
+each channel that the placer keeps, which run 17 did not yet do well. The
+sign-off was run for drc on run 16 and for slack and electrical on run 18
+only, and the drop at the bumps (section 11.2 of the specification) was not
+computed. Equivalence of the placed netlist was not run. A repeat of the
+starting run, made for the figures above, stopped at its final extraction on
+an open net (``net16080``), which the first run had not. This was not traced.
