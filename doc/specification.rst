@@ -652,9 +652,9 @@ half a pitch along y, each bump a 16 um pad on the M9 straps. The bump columns
 of both rails start at x = 8.2 um from the die's lower left corner, so that
 every macro column has a column of both rails above it. The drop must not
 exceed 3% of the supply on each rail, at the power of the testbench's workload
-run. The SRAMs are charged 1.04 mW each on top of their Liberty power, the
-even share of 18.6 mW, which is the most that the estimates of section 11.3
-give in one cycle.
+run. Every SRAM is charged 2.5 mW on top of its Liberty power, as if it were
+accessed in every cycle, which is no less than the estimates of section 11.3
+give for any one of them.
 
 11.3 Estimate
 -------------

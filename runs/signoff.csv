@@ -10,7 +10,7 @@ nowra_ime,exceptions,10
 nowra_ime,hold_slack_ns,0.007045
 nowra_ime,max_delays_ns,37.829
 nowra_ime,period_ns,0.943
-nowra_ime,power_mw,74.495
+nowra_ime,power_mw,100.775
 nowra_ime,setup_slack_ns,0.047489
 nowra_ime,synth_cells,36064
 nowra_ime,timed_endpoints,38506

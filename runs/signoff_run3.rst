@@ -57,7 +57,12 @@ so the route stage ran with ``ROUTE_ALLOW_OVERFLOW=1``. The whole sign-off took
    SIGNOFF FAIL nowra_ime (not signed off): 27 passed; failed: ir
 
 The drop is listed in ``signoff/pending``, so a run with that list reads
-SIGNOFF OPEN. The project's own checks on the same layout passed, as listed
+SIGNOFF OPEN. Run F3 charged each SRAM 1.04 mW, the even share of the 18.6 mW
+that the estimates give for the busiest cycle, which leaves an accessed SRAM
+below 2.5 mW. The power and drop were therefore run again on the same layout
+with every SRAM at 2.5 mW: 100.8 mW, and a drop of 11.567% on VDD (81 mV) and
+12.05% on VSS (84.3 mV), which ``runs/signoff.csv`` and the pending list now
+hold. The project's own checks on the same layout passed, as listed
 below.
 
 =========================================  ==========================================

@@ -89,8 +89,9 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-# 7 accessed at 2.5 mW and 11 idle at 0.1 mW is 18.6 mW at most, spread evenly
-macro_mw.fakeram7_64x256 = 1.04
+# Every SRAM is charged as accessed in every cycle, which is no less than the
+# estimates give for any one of them (2.5 mW accessed, 0.1 mW idle)
+macro_mw.fakeram7_64x256 = 2.5
 
 # Structure
 

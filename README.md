@@ -32,7 +32,7 @@ from commit `53d3e43` (`runs/signoff_run3.rst`).
 | Pin sides, macro faces, scan chains | specification sections 8 and 9 | floorplan check 15 of 15 | met |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | met |
 | Global route overflow | none | 63 gcell edges (one track each) | open |
-| Static IR drop | at most 3% per rail | 11.1% VDD, 11.5% VSS | open |
+| Static IR drop | at most 3% per rail | 11.6% VDD, 12.1% VSS | open |
 | DRC, LVS | no class beyond a stock block | pass (DRC on 141 of 704 windows) | met |
 | Size | about 50,000 cells planned | 36,064 synthesized at `COLUMNS = 10` | see Status |
 
@@ -48,7 +48,8 @@ four-state check).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- **Static IR drop** is 11.1% on VDD and 11.5% on VSS against 3%. The strap
+- **Static IR drop** is 11.6% on VDD and 12.1% on VSS against 3%, with every
+  SRAM charged 2.5 mW as if accessed in every cycle. The strap
   pairs that no bump column reaches, in the macro channels and between bump
   columns, are fed only through the rails. M8 bridges into the channels and a
   brick mesh of M8 over the logic, applied to the routed database
