@@ -161,7 +161,8 @@ estimates.
 ====================================  ==============================================
 Item                                  Figure
 ====================================  ==============================================
-Block at TT                           about 50 mW
+Block at TT, planned                  about 50 mW
+Block at TT, routed block             100.8 mW, every SRAM at 2.5 mW (run F3)
 SRAM accessed in a cycle              2.5 mW
 SRAM idle                             0.1 mW
 SRAM accesses in one cycle            at most 5 reads and 2 writes
@@ -175,6 +176,6 @@ of the die). Bump rows are 50 um apart, and the VSS rows are offset from the
 VDD rows by half a pitch along y. The chip's bump array must be aligned to the
 block in this way, or the drop must be computed again.
 
-With these bumps and M8 carried across the channels, the drop is 6.5% on VDD
-and 4.7% on VSS, still above the 3% limit. Inside the block, signals use M1 to
+With these bumps the routed block drops 11.6% on VDD and 12.1% on VSS (run
+F3), above the 3% limit, so the block is not signed off. Inside the block, signals use M1 to
 M7 and the supply straps M8 and M9 (the specification, section 11).
