@@ -21,9 +21,8 @@ P9    placement, COLUMNS = 10              placement         +52 ps    0        
 B8    clock tree and routing               routed, GDS       +35 ps    0        +38 ps   139 edges       -      35,243 um2  backend, section 4.3
 F1    whole sign-off of the rebuilt        routed, GDS       +41 ps    0        +15 ps   110 edges       0      35,370 um2  signoff_run1
       layout
-F2    whole sign-off, commit 04eefb1       routed, GDS       +46 ps    0        +12 ps   110 edges       3,461  35,370 um2  signoff_run3, section 1
-F3    whole sign-off, commit 53d3e43       routed, GDS       +47 ps    0        +7 ps    63 edges        see    35,156 um2  signoff_run3, section 2
-                                                                                                       record
+F2    whole sign-off, commit 04eefb1       routed, GDS       +46 ps    0        +12 ps   110 edges       3,461  35,277 um2  signoff_run3, section 1
+F3    whole sign-off, commit 53d3e43       routed, GDS       +47 ps    0        +7 ps    63 edges        0      35,156 um2  signoff_run3, section 2
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
