@@ -61,7 +61,12 @@ flow_source $platform/setRC.tcl
 # Design
 # ----------------------------------------------------------------------------
 
-set sources [lsort [glob rtl/*.v]]
+# SYNTH_RTL_DIR names another copy of the design, such as a patched one
+set rtl_dir rtl
+if {[info exists env(SYNTH_RTL_DIR)]} {
+    set rtl_dir $env(SYNTH_RTL_DIR)
+}
+set sources [lsort [glob $rtl_dir/*.v]]
 set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter

@@ -44,10 +44,11 @@ bench-poppy:
 
 ASAP7_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_DIR      := $(BUILD)/synth
+SYNTH_RTL_DIR  ?= rtl
 SYNTH_NETLIST  := $(SYNTH_DIR)/nowra_ime.synth.v
 SYNTH_THREADS  ?= 4
 SYNTH_PARAMS   ?=
-SYNTH_INPUTS    = $(sort $(wildcard rtl/*.v)) constraints/func.sdc \
+SYNTH_INPUTS    = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) constraints/func.sdc \
                   constraints/common.sdc tools/synth.tcl
 
 # The stamp holds a hash of the inputs and changes only with their content,
@@ -64,7 +65,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-stamp
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMS) \
+	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells.rpt
@@ -87,6 +88,7 @@ OPENROAD     = openroad -no_init -exit
 # with scan flops is compared with scan_en held at 0 and without the scan
 # outputs, on both sides.
 EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_RTL_DIR  ?= rtl
 EQUIV_THREADS  ?= 4
 EQUIV_WALL_S   ?= 3600
 EQUIV_HINTS    ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),$(SYNTH_DIR)/stages)
@@ -103,7 +105,7 @@ EQUIV_LIBERTY_LIST = $(subst ' ','$(EQUIV_COMMA) ',$(strip $(foreach lib,$(EQUIV
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs in in/.
 EQUIV_ROOT      = $(realpath $(BUILD))
-EQUIV_RUN       = $(EQUIV_ROOT)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_RUN      ?= $(EQUIV_ROOT)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_SCAN_PORTS = scan_out scan_ring_out
 EQUIV_STRIP     = perl -0pe 's{(module\s+nowra_ime\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); \
                     $$p =~ s/\s*\bscan_(?:ring_)?out\b\s*,?//g; $$p =~ s/,\s*$$//; "$$h$$p$$t"}se; \
@@ -124,7 +126,7 @@ equiv: $(EQUIV_NETLIST)
 	fi; \
 	gatesyn ref --top nowra_ime $(addprefix --lib ,$(EQUIV_LIBERTY)) $$removed \
 	    -o $(EQUIV_RUN)/in/ref.v --findings $(EQUIV_RUN)/in/ref.findings \
-	    $(sort $(wildcard rtl/*.v)) > $(EQUIV_RUN)/ref.log 2>&1 \
+	    $(sort $(wildcard $(EQUIV_RTL_DIR)/*.v)) > $(EQUIV_RUN)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_RUN)/ref.log; exit 1; }; \
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 	    -e "s|@CONSTANTS@|$$constants|" \
