@@ -20,6 +20,10 @@ include tb/bench.mk
 # Layout flow
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
+
+# Release 1.1 ECO
+include eco/eco.mk
 
 .PHONY: all test ci signoff signoff-function equiv-placed early clean
 all: place

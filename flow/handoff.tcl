@@ -86,7 +86,84 @@ foreach command {set_driving_cell set_input_transition} {
 
 if {[llength $corners] == 1} {
     file delete $session_sdc
-    write_timing_model -library_name nowra_ime_$corners $out_dir/nowra_ime_$corners.lib
+    set view $out_dir/nowra_ime_$corners.lib
+    write_timing_model -library_name nowra_ime_$corners $view
+
+    # write_timing_model derates the setup and hold checks and the minimum
+    # period, but writes the clock-to-output, combinational and clock tree
+    # arcs with their bare delays. Those arcs take the design's early and
+    # late derates here, so that they count the variation of the block's own
+    # timing. This holds only while the derates cover cells and wires alike
+    # and no such arc passes an SRAM, whose own derate is larger. The view
+    # keeps the early delays in the groups that carry an sdf_cond.
+    set derates {}
+    foreach line [regexp -all -inline -line {^set_timing_derate [^\[]*$} $session_text] {
+        if {![regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+            flow_error "the view cannot carry the design derate '$line'"
+        }
+        dict set derates $side $factor
+    }
+    if {[dict size $derates] != 2} {
+        flow_error "the $mode constraints give no early and late derate for the whole design"
+    }
+
+    set stream [open $view]
+    set lines [split [read -nonewline $stream] "\n"]
+    close $stream
+    set derated {}
+    set group {}
+    set depth 0
+    set tables 0
+    foreach line $lines {
+        if {!$depth && ![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            lappend derated $line
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth} continue
+
+        set text [join $group "\n"]
+        if {![regexp {timing_type : (\w+);} $text -> kind]} { set kind combinational }
+        switch $kind {
+            rising_edge - combinational {
+                set side [expr {[regexp {sdf_cond :} $text] ? "early" : "late"}]
+            }
+            min_clock_tree_path { set side early }
+            max_clock_tree_path { set side late }
+            default { set side "" }
+        }
+        if {$side eq ""} {
+            if {[regexp {cell_(rise|fall)\s*\(} $text]} {
+                flow_error "$view has a delay arc of type $kind, which has no derate here"
+            }
+            lappend derated {*}$group
+            set group {}
+            continue
+        }
+        set factor [dict get $derates $side]
+        set in_table 0
+        foreach row $group {
+            if {[regexp {^\s*cell_(rise|fall)\s*\(} $row]} {
+                set in_table 1
+                incr tables
+            } elseif {$in_table && [regexp {^\s*\}} $row]} {
+                set in_table 0
+            } elseif {$in_table && [regexp {^(.*?")([-0-9.e, ]+)(".*)$} $row -> head values tail]} {
+                set values [lmap value [split $values ","] { format %.3f [expr {$value * $factor}] }]
+                set row $head[join $values ","]$tail
+            }
+            lappend derated $row
+        }
+        set group {}
+    }
+    if {$depth} { flow_error "$view ends inside a timing group" }
+    set stream [open $view w]
+    puts $stream [join $derated "\n"]
+    close $stream
+    puts "handoff: $tables delay tables of $view derated by [dict get $derates early] early\
+          and [dict get $derates late] late"
+
     if {$corners eq "TT"} {
         write_abstract_lef -bloat_occupied_layers $out_dir/nowra_ime.abstract.lef
     }

@@ -193,7 +193,11 @@ def read_view(path, point):
             tables = [table for group in tables for table in group]
             if len(tables) != 2:
                 raise Unparsed(f"{name}: {kind} arc with {len(tables)} tables")
-            value = max(lookup(table, templates, point) for table in tables)
+            # The view gives an output's capacitance as the load inside the
+            # block, and its tables run over that load plus the outside one.
+            inside = float(pin.attrs.get("capacitance", "0"))
+            at = dict(point, total_output_net_capacitance=point["total_output_net_capacitance"] + inside)
+            value = max(lookup(table, templates, at) for table in tables)
             related = arc.attrs.get("related_pin")
             if clock not in (None, related):
                 raise Unparsed(f"{name}: arcs to {clock} and {related}")
@@ -265,7 +269,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="the functional mode's constraints, for the budgets")
     parser.add_argument("--clock-slew", type=float, default=20.0, help="ps at the clock pin")
     parser.add_argument("--data-slew", type=float, default=20.0, help="ps at the inputs")
-    parser.add_argument("--load", type=float, default=5.0, help="fF on the outputs")
+    parser.add_argument("--load", type=float, default=5.0, help="fF outside each output")
     args = parser.parse_args()
 
     point = {"related_pin_transition": args.clock_slew, "constrained_pin_transition": args.data_slew,
@@ -339,7 +343,7 @@ def main():
                      show(budget), show(inside)))
 
     print(f"Timing views in {args.views}, in ps, at a clock slew of {args.clock_slew:g} ps, "
-          f"input slews of {args.data_slew:g} ps and {args.load:g} fF on the outputs")
+          f"input slews of {args.data_slew:g} ps and {args.load:g} fF outside each output")
     print("Setup and clock-to-output (Out) are the worst over each interface's timed ports,")
     print("counted from the block's clock pin. Budget is the outside delay of the functional")
     print("constraints against the mean arrival at the port registers, and Inside the period less it.")
