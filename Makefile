@@ -42,13 +42,21 @@ equiv-placed: flow-ci
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the committed files: layout to GDS, hand-off views, the
-# project's own checks and the sign-off command, reporting every failure
-signoff: backend handoff
+# Whole sign-off from the committed files: both layouts (release 1.0 and its
+# ECO, release 1.1) to GDS, the ECO's hand-off views, the project's own checks
+# on both and the sign-off command on both configurations, reporting every
+# failure. The two sign-off runs go one after the other, for memory.
+signoff: backend eco-timing handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	signoff run signoff/nowra_ime.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -k eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) --no-print-directory eco-handoff-check || failed="$$failed eco-handoff-check"; \
+	$(MAKE) --no-print-directory eco-frozen-check || failed="$$failed eco-frozen-check"; \
+	$(MAKE) --no-print-directory eco-xcheck || failed="$$failed eco-xcheck"; \
+	signoff run signoff/nowra_ime_eco.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_eco \
+	    || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 

@@ -169,8 +169,12 @@ eco-hold-area:
 	python3 scripts/check_hold_area.py $(ECO_FINAL_DEF) $(CHECK_LEFS) \
 	    --log $(BACKEND_LOGS)/cts.log --log $(BACKEND_LOGS)/route.log --log $(ECO_LAYOUT)/logs/eco_route.log
 
-eco-handoff:
-	$(MAKE) --no-print-directory handoff $(ECO_BACKEND) $(ECO_HELD) $(ECO_BUILT)
+# The hand-off views are those of the ECO layout
+.PHONY: handoff
+handoff: eco-handoff
+
+eco-handoff: eco-layout eco-clock-report
+	$(MAKE) --no-print-directory handoff-views $(ECO_BACKEND) $(ECO_HELD) $(ECO_BUILT)
 
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_BACKEND) HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check
@@ -187,5 +191,24 @@ eco-frozen-check:
 	@diff -u $(ECO_FROZEN) $(ECO_DIR)/frozen.toml && echo "eco frozen: $(ECO_FROZEN) matches the ECO's records" \
 	    || { echo "eco frozen: FAIL: $(ECO_FROZEN) differs from the ECO's records (make eco-frozen)"; exit 1; }
 
+# No control output unknown once the resets have acted, on the patched design
+.PHONY: eco-xcheck
+eco-xcheck: eco-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_BENCH) POPPY_DIR=$(ECO_DIR)/poppy
+
 eco-signoff:
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_eco
+
+# A corner of the routed ECO layout around new cells of the mode decision, in
+# the east of the centre region: cells and the signal wires on M1 to M3 under
+# the grid, with the ECO's cells highlighted
+ECO_PICTURE      := $(ECO_LAYOUT)/reports/layout_wires.png
+ECO_PICTURE_AREA ?= 206 95 222 106
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.tcl
+	FLOW_PICTURE_DEF=$(ECO_FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_WIRES='^eco|field_bias' \
+	    FLOW_PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }

@@ -182,8 +182,10 @@ define handoff_session
 	    || { grep -h 'FLOW-ERROR' $(BACKEND_LOGS)/handoff_$(3).log; tail -20 $(BACKEND_LOGS)/handoff_$(3).log; exit 1; }
 endef
 
-.PHONY: handoff
-handoff: $(HANDOFF_INPUTS)
+# make handoff writes the views of the ECO layout (eco/eco.mk); this target
+# writes those of the layout in BACKEND_DIR.
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(BACKEND_LOGS)
 	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) nowra_ime.abstract.lef session_*.sdc)
 	$(call handoff_session,SS,func,SS)
@@ -201,12 +203,3 @@ handoff: $(HANDOFF_INPUTS)
 	python3 scripts/handoff_table.py --sdc constraints/func.sdc $(HANDOFF_DIR) > $(HANDOFF_DIR)/port_timing.txt
 	@cat $(HANDOFF_DIR)/port_timing.txt
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)
-
-# ----------------------------------------------------------------------------
-# Grid trial
-# ----------------------------------------------------------------------------
-
-.PHONY: grid-trial
-grid-trial: $(BACKEND_DIR)/8_final.odb flow/grid_trial.tcl flow/pdn_channels.tcl
-	$(call backend_step,grid_trial)
-	@grep -h '^pdn: ' $(BACKEND_LOGS)/grid_trial.log

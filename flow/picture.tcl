@@ -18,7 +18,17 @@ proc draw_picture {} {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
-    if {[info exists ::env(FLOW_PICTURE_ROUTED)]} {
+    if {[info exists ::env(FLOW_PICTURE_WIRES)]} {
+        gui::set_display_controls "Nets/*" visible true
+        gui::set_display_controls "Shape Types/*" visible true
+        gui::set_display_controls "Instances/Physical/*" visible false
+        foreach layer {V1 V2 V3 V4 V5 V6 V7 V8 M4 M5 M6 M7 Pad} {
+            gui::set_display_controls "Layers/$layer" visible false
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp $::env(FLOW_PICTURE_WIRES) [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+        }
+    } elseif {[info exists ::env(FLOW_PICTURE_ROUTED)]} {
         foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V9 Pad} {
             gui::set_display_controls "Layers/$layer" visible false
         }
@@ -33,7 +43,11 @@ proc draw_picture {} {
         gui::set_display_controls "Misc/Instances/Blockages" visible true
         gui::set_display_controls "Heat Maps/Placement Density" visible true
     }
-    save_image -width 1000 $::env(FLOW_PICTURE)
+    if {[info exists ::env(FLOW_PICTURE_AREA)]} {
+        save_image -area $::env(FLOW_PICTURE_AREA) -width 1000 $::env(FLOW_PICTURE)
+    } else {
+        save_image -width 1000 $::env(FLOW_PICTURE)
+    }
 }
 
 gui::show draw_picture false
