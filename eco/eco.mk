@@ -158,8 +158,9 @@ ECO_FROZEN        := signoff/nowra_ime_eco.frozen.toml
 
 # The project's own checks, as for release 1.0. Hold buffers are those of
 # release 1.0 and of the ECO's repair.
-.PHONY: eco-own-checks eco-clock-report eco-hold-area eco-frozen eco-frozen-check eco-signoff
-eco-own-checks: eco-clock-report eco-hold-area
+.PHONY: eco-own-checks eco-clock-report eco-hold-area eco-port-loads eco-port-loads-bad eco-frozen \
+        eco-frozen-check eco-signoff
+eco-own-checks: eco-clock-report eco-hold-area eco-port-loads
 	$(MAKE) --no-print-directory -k slvt-share final-floorplan scan-sim $(ECO_BACKEND) $(ECO_HELD) $(ECO_BUILT)
 
 eco-clock-report:
@@ -175,6 +176,14 @@ handoff: eco-handoff
 
 eco-handoff: eco-layout eco-clock-report
 	$(MAKE) --no-print-directory handoff-views $(ECO_BACKEND) $(ECO_HELD) $(ECO_BUILT)
+
+# Every output port net drives its port alone; the release 1.0 layout, where
+# 34 do not, must fail
+eco-port-loads: $(ECO_FINAL_DEF)
+	python3 scripts/check_port_loads.py $(ECO_FINAL_DEF)
+
+eco-port-loads-bad: $(FINAL_DEF)
+	! python3 scripts/check_port_loads.py $(FINAL_DEF)
 
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_BACKEND) HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check
