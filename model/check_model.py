@@ -5,17 +5,22 @@
 # ============================================================================
 
 import argparse
+import io
 import os
 import re
 import sys
+import tempfile
 import time
 
 sys.dont_write_bytecode = True
 import nowra_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
-CASES = ("random", "workload", "directed", "weights")
+CASES = ("random", "workload", "directed", "weights", "bias")
+BIASED_CASES = ("bias",)
 
-FILE_DIGITS = {"len": 8, "seed": 16, "fill": 64, "cur": 64, "weight": 2, "res": 32, "alt": 32}
+FILE_DIGITS = {"len": 8, "seed": 16, "fill": 64, "cur": 64, "weight": 2, "res": 32, "alt": 32,
+               "bias": 2, "cost": 15, "altcost": 15}
 
 
 class CaseError(Exception):
@@ -63,10 +68,23 @@ def load_case(directory, case):
     references, blocks = read_hex(directory, case, "len", 2)
     data = {"references": references, "blocks": blocks}
     for kind, count in (("seed", references), ("fill", 64 * references), ("cur", 8 * blocks),
-                        ("weight", references), ("res", references), ("alt", references)):
+                        ("weight", references), ("res", references), ("alt", references),
+                        ("cost", references), ("altcost", references)):
         data[kind] = read_hex(directory, case, kind, count)
     if references == 0:
         raise CaseError("%s has no references" % case)
+
+    # FIELD_BIAS is 0 for a case without a bias file
+    bias_path = os.path.join(directory, "%s.bias.hex" % case)
+    if case in BIASED_CASES:
+        data["bias"] = read_hex(directory, case, "bias", references)
+    elif os.path.exists(bias_path):
+        raise CaseError("%s is not expected" % bias_path)
+    else:
+        data["bias"] = [0] * references
+    for index, field_bias in enumerate(data["bias"]):
+        if field_bias > model.FIELD_BIAS_MAX:
+            raise CaseError("%s reference %d: FIELD_BIAS %d out of range" % (case, index, field_bias))
 
     # Block of each reference from the last flags
     owner = []
@@ -95,20 +113,30 @@ def load_case(directory, case):
 # Checks
 # ----------------------------------------------------------------------------
 
-def compare(expected, results):
+def describe_costs(word):
+    return "J_top %d J_bottom %d J_frame %d" % (word >> 40, (word >> 20) & 0xFFFFF, word & 0xFFFFF)
+
+
+def compare(expected, expected_costs, results):
     problems = []
-    for method, word in results:
+    for method, word, costs in results:
         if word != expected:
             problems.append("%-10s %s" % (method, model.describe_result(word)))
+        if costs != expected_costs:
+            problems.append("%-10s %s" % (method, describe_costs(costs)))
     if problems:
-        problems.insert(0, "%-10s %s" % ("file", model.describe_result(expected)))
+        problems.insert(0, "%-10s %s, %s" % ("file", model.describe_result(expected),
+                                             describe_costs(expected_costs)))
     return problems
 
 
-def run_reference(reference, weight, columns_list, fault):
-    results = [("direct", reference.result_word(weight))]
-    for columns in columns_list:
-        results.append(("COLUMNS=%d" % columns, reference.result_word(weight, columns, fault)))
+def run_reference(reference, weight, field_bias, columns_list, fault):
+    results = []
+    for columns in [None] + columns_list:
+        search = reference.search(weight, columns, fault, field_bias=field_bias)
+        word = model.pack_result(model.make_result(reference.seed, search))
+        costs = search.top.cost << 40 | search.bottom.cost << 20 | search.frame.cost
+        results.append(("direct" if columns is None else "COLUMNS=%d" % columns, word, costs))
     return results
 
 
@@ -124,17 +152,17 @@ def check_case(directory, case, columns_list, fault, tally):
         reference = model.Reference(data["seed"][index],
                                     data["fill"][64 * index:64 * index + 64],
                                     data["cur"][8 * block:8 * block + 8])
-        weight = data["weight"][index]
-        results = run_reference(reference, weight, columns_list, fault)
-        tally.record("%s reference %d (weight %d)" % (case, index, weight),
-                     compare(data["res"][index], results))
+        configuration = (data["weight"][index], data["bias"][index])
+        results = run_reference(reference, *configuration, columns_list, fault)
+        tally.record("%s reference %d (weight %d, bias %d)" % ((case, index) + configuration),
+                     compare(data["res"][index], data["cost"][index], results))
 
-        if previous is not None and previous != weight:
-            results = run_reference(reference, previous, columns_list, fault)
-        tally.record("%s reference %d alternate (weight %s)"
-                     % (case, index, weight if previous is None else previous),
-                     compare(data["alt"][index], results))
-        previous = weight
+        if previous is not None and previous != configuration:
+            results = run_reference(reference, *previous, columns_list, fault)
+        tally.record("%s reference %d alternate (weight %d, bias %d)"
+                     % ((case, index) + (previous or configuration)),
+                     compare(data["alt"][index], data["altcost"][index], results))
+        previous = configuration
 
 
 def check_seed_examples(tally):
@@ -150,14 +178,43 @@ def check_seed_examples(tally):
         tally.record("specification section 5.3 example %d" % number, problems)
 
 
+def check_regenerated(directory, tally):
+    """Writes every case afresh and compares it with the folder, byte for byte."""
+    with tempfile.TemporaryDirectory(prefix="nowra_cases_") as fresh:
+        problems = ["case check: %s" % problem
+                    for problem in gen_cases.write_cases(fresh, log=io.StringIO())]
+        written = sorted(name for name in os.listdir(fresh) if name.endswith(".hex"))
+        present = sorted(name for name in os.listdir(directory) if name.endswith(".hex"))
+        for name in sorted(set(written) | set(present)):
+            if name not in present:
+                problems.append("%s is missing" % name)
+                continue
+            if name not in written:
+                problems.append("%s is not written by the generator" % name)
+                continue
+            with open(os.path.join(fresh, name), "rb") as handle:
+                expected = handle.read()
+            with open(os.path.join(directory, name), "rb") as handle:
+                found = handle.read()
+            if found != expected:
+                pairs = zip(expected.split(b"\n"), found.split(b"\n"))
+                line = next((number for number, (old, new) in enumerate(pairs, 1) if old != new),
+                            min(expected.count(b"\n"), found.count(b"\n")) + 1)
+                problems.append("%s differs from a fresh copy at line %d" % (name, line))
+    tally.record("regenerated cases", problems)
+    return len(written)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the model against the test cases")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--cases", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--columns", default="7,8,9,10",
                         help="COLUMNS values of the emulated search, comma separated")
-    parser.add_argument("--fault", choices=("tie-first", "j16", "no-mask"),
+    parser.add_argument("--fault", choices=("tie-first", "j16", "no-mask", "sum16", "bias-tie"),
                         help="run the emulated search with a deliberate fault")
+    parser.add_argument("--regenerate", action="store_true",
+                        help="also write the cases afresh and compare them with the folder")
     arguments = parser.parse_args()
     columns_list = [int(value) for value in arguments.columns.split(",")]
 
@@ -171,6 +228,13 @@ def main():
         print("%-9s %4d passed %4d failed  %5.1f s"
               % (case, tally.passed - before[0], tally.failed - before[1],
                  time.time() - case_start))
+    if arguments.regenerate:
+        before = tally.failed
+        regenerate_start = time.time()
+        files = check_regenerated(arguments.cases, tally)
+        print("%-9s %4d files %s  %5.1f s" % ("regenerate", files,
+                                              "differ" if tally.failed > before else "agree ",
+                                              time.time() - regenerate_start))
     print("COLUMNS %s, %.1f s" % (",".join(map(str, columns_list)), time.time() - start))
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return 1 if tally.failed or tally.passed == 0 else 0

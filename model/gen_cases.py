@@ -17,6 +17,7 @@ CASE_SEEDS = {
     "workload": 0x4E0A02,
     "directed": 0x4E0A03,
     "weights":  0x4E0A04,
+    "bias":     0x4E0A05,
 }
 
 ODD_DY = (-7, -5, -3, -1, 1, 3, 5, 7)
@@ -132,15 +133,22 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.blocks = []
+        self.field_biases = []
+        self.biased = False
         self.problems = []
 
-    def add_block(self, block, references):
+    def add_block(self, block, references, field_biases=None):
         """references: (seed, window, weight, label) in sending order."""
         entries = []
         for position, (seed, window, weight, label) in enumerate(references):
             seed = seed._replace(last=int(position == len(references) - 1))
             entries.append((seed, window, weight, label))
         self.blocks.append((block, entries))
+        if field_biases is None:
+            field_biases = [0] * len(entries)
+        else:
+            self.biased = True
+        self.field_biases.extend(field_biases)
 
     def references(self):
         cur_words = []
@@ -152,22 +160,33 @@ class Case:
                                       model.fill_words_from_window(window),
                                       words), weight, label
 
+    def configured(self):
+        """References with the weight and FIELD_BIAS that each runs with."""
+        for (reference, weight, label), field_bias in zip(self.references(), self.field_biases):
+            yield reference, weight, field_bias, label
+
     def expect(self, condition, text):
         if not condition:
             self.problems.append("%s: %s" % (self.name, text))
 
     def write(self, directory):
         seeds, fills, curs, weights, results, alternates = [], [], [], [], [], []
+        biases, costs, alternate_costs = [], [], []
         previous = None
         for block, entries in self.blocks:
             curs.extend(model.cur_words_from_block(block))
-        for reference, weight, _ in self.references():
+        for reference, weight, field_bias, _ in self.configured():
+            if previous is None:
+                previous = (weight, field_bias)
             seeds.append(reference.seed_word)
             fills.extend(reference.fill_words)
             weights.append(weight)
-            results.append(reference.result_word(weight))
-            alternates.append(reference.result_word(weight if previous is None else previous))
-            previous = weight
+            biases.append(field_bias)
+            results.append(reference.result_word(weight, field_bias=field_bias))
+            alternates.append(reference.result_word(previous[0], field_bias=previous[1]))
+            costs.append(winner_costs(reference.search(weight)))
+            alternate_costs.append(winner_costs(reference.search(previous[0])))
+            previous = (weight, field_bias)
 
         files = {
             "len":    ["%08x" % len(seeds), "%08x" % len(self.blocks)],
@@ -177,12 +196,20 @@ class Case:
             "weight": ["%02x" % weight for weight in weights],
             "res":    ["%032x" % word for word in results],
             "alt":    ["%032x" % word for word in alternates],
+            "cost":   ["%05x%05x%05x" % cost for cost in costs],
+            "altcost": ["%05x%05x%05x" % cost for cost in alternate_costs],
         }
+        if self.biased:
+            files["bias"] = ["%02x" % field_bias for field_bias in biases]
         for kind, lines in files.items():
             path = os.path.join(directory, "%s.%s.hex" % (self.name, kind))
             with open(path, "w", newline="\n") as handle:
                 handle.write("\n".join(lines) + "\n")
         return len(seeds), len(self.blocks)
+
+
+def winner_costs(search):
+    return search.top.cost, search.bottom.cost, search.frame.cost
 
 
 def check_winner(case, search, offset, label, searches=model.SEARCHES):
@@ -494,10 +521,138 @@ def build_directed():
 
 
 # ----------------------------------------------------------------------------
+# bias
+# ----------------------------------------------------------------------------
+
+def field_gain_window(rng, picture, position, block, seed, weight, gain):
+    """Frame and field plants whose J_frame exceeds J_top + J_bottom by gain.
+
+    The frame copy and the two field copies lie 16 or more columns apart, and
+    each half of the frame copy carries its own noise, so every cost is exact.
+    """
+    while True:
+        first = rng.randrange(-24, -19)
+        second = first + 16 + rng.randrange(4)
+        third = second + 16 + rng.randrange(8 - second)
+        columns = [first, second, third]
+        rng.shuffle(columns)
+        frame, top, bottom = [(dx, rng.randrange(model.DY_MIN, model.DY_MAX + 1)) for dx in columns]
+        distance = {name: abs(dx) + abs(dy) for name, (dx, dy) in
+                    (("frame", frame), ("top", top), ("bottom", bottom))}
+        top_sad = rng.randrange(0, 150)
+        bottom_sad = rng.randrange(0, 150)
+
+        # Frame halves: each must lose its field search by at least one
+        margin = (gain + weight * distance["frame"]) // 2
+        frame_top = top_sad + weight * (distance["top"] - distance["frame"]) + margin
+        frame_bottom = gain + bottom_sad + weight * distance["bottom"] - margin
+        if margin < 1 or margin >= gain + weight * distance["frame"]:
+            continue
+        if not (0 <= frame_top <= 3000 and 0 <= frame_bottom <= 3000):
+            continue
+        break
+
+    window = picture_window(picture, position, model.window_centre(seed))
+    even, odd = range(0, model.BLOCK_SIZE, 2), range(1, model.BLOCK_SIZE, 2)
+    plant(window, block, frame[0], frame[1], frame_top, rng, even)
+    plant(window, block, frame[0], frame[1], frame_bottom, rng, odd)
+    plant(window, block, top[0], top[1], top_sad, rng, even)
+    plant(window, block, bottom[0], bottom[1], bottom_sad, rng, odd)
+    return window, (frame, top, bottom)
+
+
+def build_bias():
+    case = Case("bias")
+    rng = random.Random(CASE_SEEDS["bias"])
+
+    # (J_frame - J_top - J_bottom, weight, FIELD_BIAS) by block; None is the
+    # flat block whose field sum at bias 127 exceeds 16 bits
+    layout = [
+        [(0, 4, 0), (1, 4, 0)],
+        [(148, 4, 37), (149, 4, 37)],
+        [(508, 4, 127), (509, 4, 127)],
+        [(None, 0, 127)],
+        [(200, 4, 10), (300, 4, 100)],
+        [(260, 4, 100), (120, 4, 10)],
+        [(204, 16, 50), (204, 4, 51)],
+        [(80, 255, 22), (62, 0, 15)],
+    ]
+    plans = []
+    for shape in layout:
+        position = random_position(rng)
+        entries = []
+        biases = []
+        if shape[0][0] is None:
+            block = flat(16, 16, 255)
+        else:
+            block = random_block(rng)
+        for index, (gain, weight, field_bias) in enumerate(shape):
+            seed = random_seed(rng, rng.randrange(2))._replace(ref=index)
+            if gain is None:
+                window = flat(model.WINDOW_ROWS, model.WINDOW_COLUMNS, 0)
+                label = "field sum beyond 16 bits"
+                plan = None
+            else:
+                window, plan = field_gain_window(rng, index + 1, position, block, seed, weight, gain)
+                label = "gain %d at bias %d" % (gain, field_bias)
+            entries.append((seed, window, weight, label))
+            biases.append(field_bias)
+            plans.append((gain, plan))
+        case.add_block(block, entries, biases)
+
+    # Intent of every reference
+    modes = set()
+    for (reference, weight, field_bias, label), (gain, plan) in zip(case.configured(), plans):
+        search = reference.search(weight, field_bias=field_bias)
+        top, bottom, frame = winner_costs(search)
+        if gain is None:
+            check_winner(case, search, (0, 0), label)
+            case.expect(top + bottom + 4 * field_bias > 0xFFFF, "%s: field sum fits 16 bits" % label)
+            case.expect(search.field_mode == 0, "%s: not coded in frame mode" % label)
+            case.expect(reference.search(weight, columns=8, fault="sum16", field_bias=field_bias)
+                        .field_mode == 1, "%s: a 16-bit field sum would not wrap" % label)
+            continue
+        check_winner(case, search, plan[0], label, ("frame",))
+        check_winner(case, search, plan[1], label, ("top",))
+        check_winner(case, search, plan[2], label, ("bottom",))
+        case.expect(frame - top - bottom == gain, "%s: gain is %d" % (label, frame - top - bottom))
+        case.expect(search.field_mode == int(4 * field_bias < gain),
+                    "%s: field_mode %d" % (label, search.field_mode))
+        modes.add((search.field_mode, 4 * field_bias == gain))
+    case.expect(modes >= {(0, True), (1, False)}, "ties and field modes missing: %s" % sorted(modes))
+
+    # Pairs of different biases: each reference changes mode with the other's bias
+    references = list(case.configured())
+    pairs = 0
+    for first, second in zip(references, references[1:]):
+        if first[0].seed.last or first[2] == second[2]:
+            continue
+        pairs += 1
+        for (reference, weight, field_bias, label), other in ((first, second[2]), (second, first[2])):
+            case.expect(reference.search(weight, field_bias=other).field_mode
+                        != reference.search(weight, field_bias=field_bias).field_mode,
+                        "%s: same mode at bias %d" % (label, other))
+    case.expect(pairs >= 4, "%d pairs of different biases" % pairs)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-BUILDERS = (build_random, build_workload, build_directed, build_weights)
+BUILDERS = (build_random, build_workload, build_directed, build_weights, build_bias)
+
+
+def write_cases(directory, log=sys.stdout):
+    """Builds and writes every case; returns the case checks that failed."""
+    os.makedirs(directory, exist_ok=True)
+    problems = []
+    for builder in BUILDERS:
+        case = builder()
+        references, blocks = case.write(directory)
+        print("%-9s %3d references %3d blocks" % (case.name, references, blocks), file=log)
+        problems.extend(case.problems)
+    return problems
 
 
 def main():
@@ -506,14 +661,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     arguments = parser.parse_args()
 
-    os.makedirs(arguments.out, exist_ok=True)
-    problems = []
-    for builder in BUILDERS:
-        case = builder()
-        references, blocks = case.write(arguments.out)
-        print("%-9s %3d references %3d blocks" % (case.name, references, blocks))
-        problems.extend(case.problems)
-
+    problems = write_cases(arguments.out)
     for problem in problems:
         print("error: " + problem, file=sys.stderr)
     if problems:

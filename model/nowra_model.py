@@ -27,7 +27,8 @@ CUR_WORDS      = 8
 COST_MASK      = 0x1FFFF
 ACC_MASK       = 0xFFFF
 ROW_SUM_MASK   = 0xFFF
-COMPARE_MASK   = 0x3FFFF
+FIELD_SUM_MASK = 0x7FFFF
+FIELD_BIAS_MAX = 127
 
 SEARCHES       = ("frame", "top", "bottom")
 
@@ -177,8 +178,10 @@ def cost_of(sad, weight, dx, dy, cost_mask=COST_MASK):
     return (sad + weight * (abs(dx) + abs(dy))) & cost_mask
 
 
-def mode_of(top, bottom, frame):
-    return int(((top.cost + bottom.cost) & COMPARE_MASK) < frame.cost)
+def mode_of(top, bottom, frame, field_bias=0, sum_mask=FIELD_SUM_MASK):
+    if not 0 <= field_bias <= FIELD_BIAS_MAX:
+        raise ValueError("FIELD_BIAS = %d does not fit 7 bits" % field_bias)
+    return int(((top.cost + bottom.cost + 4 * field_bias) & sum_mask) < frame.cost)
 
 
 # ----------------------------------------------------------------------------
@@ -201,7 +204,7 @@ def candidate_costs(window, block):
     return costs
 
 
-def search_direct(costs, weight, cost_mask=COST_MASK):
+def search_direct(costs, weight, cost_mask=COST_MASK, field_bias=0):
     best = {}
     for (dx, dy), (top, bottom) in costs.items():
         for name, sad in (("frame", top + bottom), ("top", top), ("bottom", bottom)):
@@ -211,7 +214,7 @@ def search_direct(costs, weight, cost_mask=COST_MASK):
                     candidate_key(current.cost, current.dx, current.dy):
                 best[name] = Best(cost, dx, dy, sad)
     return Search(best["frame"], best["top"], best["bottom"],
-                  mode_of(best["top"], best["bottom"], best["frame"]))
+                  mode_of(best["top"], best["bottom"], best["frame"], field_bias))
 
 
 # ----------------------------------------------------------------------------
@@ -232,12 +235,14 @@ def load_cur_store(cur_words):
             for word in cur_words]
 
 
-def search_emulated(fill_words, cur_words, weight, columns, fault=None):
+def search_emulated(fill_words, cur_words, weight, columns, fault=None, field_bias=0):
     """Pass, dy and pair order with bank reads and the odd-dy swap.
 
     fault selects a deliberately wrong variant for testing the checks:
     'tie-first' keeps the first-scored candidate on equal cost, 'j16' holds
-    the cost in 16 bits and 'no-mask' scores candidates beyond column 47.
+    the cost in 16 bits, 'no-mask' scores candidates beyond column 47,
+    'sum16' holds the field sum with its bias in 16 bits and 'bias-tie'
+    codes a tie of that sum with J_frame in field mode.
     """
     if not 7 <= columns <= 10:
         raise ValueError("COLUMNS must be 7 to 10")
@@ -316,8 +321,15 @@ def search_emulated(fill_words, cur_words, weight, columns, fault=None):
                     if take:
                         best[name] = Best(cost, dx, dy, sad)
 
-    return Search(best["frame"], best["top"], best["bottom"],
-                  mode_of(best["top"], best["bottom"], best["frame"]))
+    # Mode decision
+    top, bottom, frame = best["top"], best["bottom"], best["frame"]
+    if fault == "sum16":
+        field_mode = mode_of(top, bottom, frame, field_bias, 0xFFFF)
+    elif fault == "bias-tie":
+        field_mode = int(top.cost + bottom.cost + 4 * field_bias <= frame.cost)
+    else:
+        field_mode = mode_of(top, bottom, frame, field_bias)
+    return Search(frame, top, bottom, field_mode)
 
 
 # ----------------------------------------------------------------------------
@@ -395,10 +407,11 @@ class Reference:
             self._costs = candidate_costs(self.window, self.block)
         return self._costs
 
-    def search(self, weight, columns=None, fault=None, cost_mask=COST_MASK):
+    def search(self, weight, columns=None, fault=None, cost_mask=COST_MASK, field_bias=0):
         if columns is None:
-            return search_direct(self.costs, weight, cost_mask)
-        return search_emulated(self.fill_words, self.cur_words, weight, columns, fault)
+            return search_direct(self.costs, weight, cost_mask, field_bias)
+        return search_emulated(self.fill_words, self.cur_words, weight, columns, fault, field_bias)
 
-    def result_word(self, weight, columns=None, fault=None):
-        return pack_result(make_result(self.seed, self.search(weight, columns, fault)))
+    def result_word(self, weight, columns=None, fault=None, field_bias=0):
+        search = self.search(weight, columns, fault, field_bias=field_bias)
+        return pack_result(make_result(self.seed, search))
