@@ -25,16 +25,21 @@ include flow/handoff.mk
 # Release 1.1 ECO
 include eco/eco.mk
 
-.PHONY: all test ci signoff signoff-function equiv-placed early clean
+.PHONY: all test ci signoff signoff-function eco-function equiv-placed early clean
 all: place
 
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function flow-ci equiv-placed early check-floorplan
+ci: model-check signoff-function eco-function flow-ci equiv-placed early check-floorplan
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
+
+# The same groups for release 1.1, on the patched copies
+eco-function: eco-sources
+	signoff run signoff/nowra_ime_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(BUILD)/signoff/eco_function
 
 equiv-placed: flow-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)

@@ -51,7 +51,11 @@ eco-bench: eco-sources
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench BENCH_FILES=$(ECO_BENCH) \
 	    BENCH_RTL="$(ECO_RTL)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
-eco-synth: eco-sources
+# The netlist is remade by the synthesis stage's own content hash, so its
+# date moves only when it is synthesized again
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL_DIR=$(ECO_RTL_DIR)
 
 eco-equiv: eco-synth
