@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 
 # A new cell that the router finds without pin access trades places with
 # fill, and the stage ends with status 3 to be run again on the saved
-# database: a router that has stopped at pin access keeps stale access data
-# in its session.
+# database, so that the router starts afresh rather than in a session where
+# it has stopped.
 with_output_to_variable report {
     set failed [catch {
         detailed_route \
