@@ -11,11 +11,15 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. They worked concrete
 cases through it and reported only the faults that they could show. The plan
 was then fixed. A later review of the plan added the cases DR-16 to DR-20.
+The release 1.1 change (specification, section 14) was reviewed in the same
+way against the released design, which gave the cases ECO-1 to ECO-5.
 
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
 (``tb/nowra_ime_tb.sv``), and ``make model-check`` runs the reference model on
-every case at COLUMNS 7 to 10. Layout runs are named as in their run records.
+every case at COLUMNS 7 to 10. The cases of release 1.1 are covered by the
+patched copy of the testbench, whose bias runs set ``FIELD_BIAS``. Layout runs
+are named as in their run records.
 
 =====  ====================================================  ========  ==================================================  ==================================
 ID     Failing case                                          Severity  Fix                                                 Covered by
@@ -130,7 +134,57 @@ DR-20  After a reset of one domain alone, ``STATUS`` could   medium    The core 
        stay wrong depending on whether the status toggle               cycle after a core reset, and a ring reset asks     ``test=ring_reset``
        had flipped an odd or an even number of times.                  for a fresh status through a request toggle
                                                                        (specification, section 7.3).
+
+ECO-1  The released ring run writes ``CONTROL`` = 0xFF and   high      The patched testbench models the bias of each       patched ``test=ring``,
+       expects 0x01 back, and the random runs write random             reference. The integration notes say that software  ``test=random`` and the bias runs,
+       bits 7 to 1 during traffic. In release 1.1 the                  must write bits 7 to 1 as zero to keep the results  each reference checked against the
+       read-back is 0xFF, and a reference with J_frame -               of release 1.0 (Nowra-IME Integration Notes,        bias that it captured
+       (J_top + J_bottom) from 1 to 4 x FIELD_BIAS turns               section 6).
+       from field to frame mode. Software written to
+       release 1.0 may set these bits as well.
+
+ECO-2  At COLUMNS = 8 best select has one lane, so in the    medium    The bias selected by the ending tag is registered   bias runs, back-to-back references
+       done cycle of reference A the ending tag already                on the edge that registers cx and cy, in 7 more     with different biases, and a bias
+       names the next reference B. A (bias 0, J_top +                  flops (specification, section 6.3).                 write in the last cycles of a
+       J_bottom = 10,000, J_frame = 10,200) is decided with                                                                reference
+       the bias 100 of B and gives frame mode instead of
+       field mode.
+
+ECO-3  A context bias flop beside the sequencer joins its    medium    New flops join ungated leaf buffers of their clock  equivalence check of the ECO,
+       nearest clock leaf, which sits behind an engine                 only, a few to a leaf, and the arrival of each      gate-level testbench and clock
+       clock gate. After a reset the first reference starts            such leaf is checked before routing                 report of the ECO layout
+       with the pipeline empty and the gate closed, so the             (specification, section 14).
+       flop never captures the bias, and equivalence with
+       the RTL fails.
+
+ECO-4  The route stage fills every free site with decaps     medium    New cells take the place of decaps and fillers,     frozen check of the ECO
+       and fillers, so a new scan flop needs about 25 sites            which are listed with their reason in the ECO's     configuration, with its figures
+       that decap and filler instances hold. Removing them             record, since the frozen check does not compare     cells_added, cells_removed and
+       breaks the frozen placement of the start cells and              fill. Only plain fillers are put back, and the      cells_moved
+       counts against the size target of the ECO.                      1% target counts placed logic cells only
+                                                                       (specification, section 14).
+
+ECO-5  Release 1.0 ties ``CONTROL`` bits 7 to 1 to zero, so  low       The ECO configuration names                         crossings check of the ECO
+       its routed netlist crosses one bit. The ECO adds 7              ``u_ring_node.field_bias`` in its qualified         configuration
+       crossing nets from a new ring node register, which              held-word entry (specification, section 7.3).
+       the released crossing list does not name, so the
+       crossings check reports them as unlisted.
 =====  ====================================================  ========  ==================================================  ==================================
+
+One further case, OUT-1, was found in the release 1.0 netlist. It is given
+below with its fix.
+
+=====  ====================================================  ==================================================  ==================================
+ID     Failing case                                          Fix                                                 Covered by
+=====  ====================================================  ==================================================  ==================================
+OUT-1  34 output port nets also drive cells inside the       Every output gets a buffer of its own, new or its   timing views of the ECO layout
+       block: 17 ``res_data`` bits into the result buffer's  port buffer with the other loads moved ahead of     against the block's own timing,
+       hold logic, ``res_data[13]`` into the buffers of      it, so the port is the only load of its net         port by port, within 1% or 5 ps,
+       ``res_data[14]`` and ``res_data[15]``, 14             (specification, section 14).                        and the port load check
+       ``ring_out_data`` bits, ``ring_in_ready`` and
+       ``res_valid``. The chip's load on such a port also
+       loads paths inside the block.
+=====  ====================================================  ==================================================  ==================================
 
 The figures of the layout cases are given below, with the record of each by
 title and section. Slack on paths to and from the SRAMs rests on the
@@ -156,3 +210,36 @@ DR-15         no negative setup slack in any path group, placed    met        Pl
 DR-16         port registers at 281 to 300 ps at SS and 180 to     met        Nowra-IME Back-End Runs, section 4.3
               191 ps at FF
 ============  ===================================================  =========  ============================================
+
+The figures of the release 1.1 cases are given below. They are measured on
+the ECO layout and its netlist.
+
+============  ========================================  ============================================  ==============================
+Case          Figure                                    Result                                        Record
+============  ========================================  ============================================  ==============================
+ECO-1         patched testbench on the RTL and the ECO  12 of 12 runs pass on the patched RTL and     Release 1.1 ECO Record,
+              netlist, ``test=ring``, ``test=random``   on the ECO netlist in the sign-off's          sections 5 and 7
+              with seeds 1 and 2, and the bias runs     gate-level run (24 of 24 items)
+
+ECO-2         bias runs, back-to-back references with   pass, also on the ECO netlist                 Release 1.1 ECO Record,
+              different biases and a bias write in the                                                section 5
+              last cycles of a reference
+
+ECO-3         equivalence of the ECO netlist with the   equivalence passed (6 of 6 items),            Release 1.1 ECO Record,
+              patched RTL, gate-level testbench, and    gate-level bench passed, insertion 321.4 ps   sections 3 and 5
+              clock report of the ECO layout at SS and  at SS and 197.8 ps at FF, skew 69.8 and
+              FF                                        48.8 ps, port registers 290.5 to 311.0 ps
+                                                        at SS and 183.2 to 197.4 ps at FF
+
+ECO-4         frozen check, with cells added and        frozen passed, 266 cells added and 74         Release 1.1 ECO Record,
+              removed together against 1% of the        removed (340 against 475), none moved or      section 2
+              placed logic cells, and no start logic    resized
+              cell moved
+
+ECO-5         crossings check of the ECO configuration  pass (239 crossings)                          Release 1.1 ECO Record,
+                                                                                                      section 5
+
+OUT-1         ports whose views agree with the block's  766 of 786 ports agree at each corner,        Release 1.1 ECO Record,
+              own timing at SS, TT and FF, and the      largest difference 2.1 ps; the two resets     section 4
+              largest difference                        differ as listed, 18 ports have no arc
+============  ========================================  ============================================  ==============================

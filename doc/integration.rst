@@ -18,6 +18,10 @@ the specification, and the ports, words and order rules by the document
 "Nowra-IME Interface". Signals inside the block use M1 to M7 and the supply
 grid uses M8 and M9 (the specification, section 11).
 
+Release 1.1 adds a bias against field mode in ``CONTROL`` bits 7 to 1. It is
+made as an ECO on the routed layout of release 1.0 and keeps its ports, pin
+shapes and order and its outline (the specification, section 14).
+
 Every instance sits between the stages listed below.
 
 ==================================  ==============================  ======  ============
@@ -34,10 +38,12 @@ Next node or ring controller        ``ring_out_``                   south   ``ri
 2 Hand-off Views
 ================
 
-The views are built by ``make handoff`` from the final layout into
-``build/handoff/`` and are never committed. They are listed below. The
-figures in these notes are those of run G6, whose layout release 1.0 rebuilds
-exactly.
+The views are those of release 1.1. ``make handoff`` builds them from the
+final layout of the ECO into ``build/eco/handoff/``, and they are never
+committed (``make handoff-views`` writes those of any layout, such as release
+1.0's). They are listed below. The figures in these notes are those of run E2,
+the whole sign-off of release 1.1 from a clean checkout, unless a section
+names run G6, whose layout release 1.0 rebuilds exactly.
 
 =========================  ==================================================================
 File                       Content
@@ -67,7 +73,8 @@ The views are read as follows.
   the ``func`` constraints without the port driving cell. The port load does
   not enter a model, whose output arcs are tables over the load. Its arcs
   count from the block's ``clk`` or ``ring_clk`` pin and include the block's own
-  clock tree and derates (5% on cells and wires, 10% on the SRAM). They leave
+  clock tree and derates (5% on cells and wires, 10% on the SRAM), in the
+  delay arcs as in the checks. They leave
   out the clock uncertainty, which only the minimum period includes, and the
   path exceptions that name a ``-to`` or ``-through`` point. The chip should
   not derate the instance's arcs again.
@@ -194,8 +201,14 @@ node ``n`` (0 to 7) is addressed by a request with a hop count of ``n``. A node
 claims a request whose hop count is zero and replaces it by a reply with the
 reply flag set. Replies pass every node unchanged and are consumed only by the
 controller. A request sent with a hop count of 8 or more passes all eight
-nodes and returns to the controller as a request. The packet is defined in the
-interface, section 3, and the registers in the specification, section 7.1.
+nodes and returns to the controller as a request. The packet and the
+registers are defined in the interface, section 3.
+
+In release 1.1 ``CONTROL`` bits 7 to 1 hold ``FIELD_BIAS``, which release 1.0
+does not store. Software written to release 1.0 may write ones into these
+bits. Release 1.0 ignores them, but release 1.1 takes them as a bias against
+field mode and returns them on a read, so such software must write bits 7 to
+1 as zero to keep the results of release 1.0.
 
 The ring ports of each instance lie on its south edge, ``ring_in_`` west of
 ``clk`` and ``ring_out_`` east of it. Between two instances the path from one
@@ -228,23 +241,25 @@ Interface       Edge    Clock               Outside     Inside
 ``scan_``       south   both, ``shift``     4.0 ns      6.0 ns
 ==============  ======  ==================  ==========  ========
 
-The models present the figures below, read by ``scripts/handoff_table.py``
-from the views of run G6 (``build/handoff/port_timing.txt``). Each is the
-worst over an interface's timed ports at SS and FF, in ps from the block's
-clock pin, at 20 ps of clock and input slew and 5 fF on the outputs.
+The views present the figures below, read by ``scripts/handoff_table.py``
+from the views of release 1.1 written by ``make handoff`` in run E2
+(``build/eco/handoff/port_timing.txt``). Each is the worst over an
+interface's timed ports at SS and FF, in ps from the block's clock pin, at
+20 ps of clock and input slew and 5 fF outside each output. The views carry
+the design's early and late derates in their delay arcs as in their checks.
 
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 Interface       Clock         Inputs   Setup SS  Setup FF  Outputs  Out SS  Out FF  Budget  Inside
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
-``seed_``       ``clk``       62/65    -53       -70       1/1      575     360     377     566
-``fill_``       ``clk``       257/257  26        -13       1/1      524     330     519     424
-``cur_``        ``clk``       257/257  25        -16       1/1      557     345     424     519
-``res_``        ``clk``       1/1      -67       -77       116/129  811     387     472     471
-``ring_in_``    ``ring_clk``  17/17    505       245       1/1      341     170     2000    3000
-``ring_out_``   ``ring_clk``  1/1      340       162       17/17    421     210     2000    3000
-``scan_``       ``clk``       16/18    -40       -68       16/16    545     314     472     471
-``scan_ring_``  ``ring_clk``  1/1      61        28        1/1      151      84     2500    2500
-resets          both          2/2      897       407       0/0
+``seed_``       ``clk``       62/65    -53       -70       1/1      607     381     377     566
+``fill_``       ``clk``       257/257  26        -13       1/1      552     347     519     424
+``cur_``        ``clk``       257/257  19        -20       1/1      597     368     424     519
+``res_``        ``clk``       1/1      -67       -77       116/129  606     368     472     471
+``ring_in_``    ``ring_clk``  17/17    566       271       1/1      376     186     2000    3000
+``ring_out_``   ``ring_clk``  1/1      388       187       17/17    443     221     2000    3000
+``scan_``       ``clk``       16/18    -40       -68       16/16    576     332     472     471
+``scan_ring_``  ``ring_clk``  1/1      59        27        1/1      169     93      2500    2500
+resets          both          2/2      616       294       0/0
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 
 A setup is negative where the block's clock tree is longer than the input's
@@ -252,19 +267,32 @@ path to its register. An input meets its budget when its setup, the arrival
 at the port registers of section 4 and the 28 ps of setup uncertainty together
 stay within the inside share. An output meets it when its clock-to-output less
 that arrival, plus the uncertainty, does. For ``cur_`` at SS this gives
-25 + 301 + 28 = 354 ps for the inputs and 557 - 301 + 28 = 284 ps for the
+19 + 301 + 28 = 348 ps for the inputs and 597 - 301 + 28 = 324 ps for the
 ready output, both within 519 ps. The ports without an arc are the reserved
 bits ``seed_data[7:5]`` (unread) and ``res_data[127:115]`` (tied low), and
 ``scan_en`` and ``scan_mode``, which ``func`` holds at 0.
 
-Two outputs stand out. ``res_data[14]`` and ``res_data[15]`` read 811 ps at
-SS and 387 ps at FF in the views, where every other ``res_data`` bit reads at
-most 466 ps at SS. The block's own extracted timing of run G6 gives
-``res_data[15]`` an arrival of 529 ps from the ``clk`` port at SS, from
-``u_mode_decide.head_data[13]``, with 211 ps of slack to its budget. The
-views leave out the constraints' exceptions, and the path that sets the
-views' figure was not traced. The chip should time these two bits from the
-netlist and the SPEF until it is.
+Every port of the views was compared with the block's own extracted timing at
+SS, TT and FF by ``make handoff-check`` (run E2): each output's
+clock-to-output and each input's setup and hold agree within 1% or 5 ps, on
+766 of the 786 ports at each corner. The 18 ports above have no arc. The two
+resets differ, since the block bounds them by a maximum delay from the port
+with the clock latency ignored (section 5), which a timing view cannot hold.
+The chip should take their bound from the SDC and not from the views' setup
+arcs.
+
+The views of release 1.0 gave ``res_data[14]`` and ``res_data[15]`` 811 ps at
+SS against 529 ps in the block's own timing. In release 1.0, 34 output port
+nets also drove cells inside the block (the specification, section 14), among
+them the net of ``res_data[13]``, which also fed the buffers of
+``res_data[14]`` and ``res_data[15]``. When the view is written, the late arc
+of an output reached through another output's port net is timed with that net
+at its own maximum capacitance (92 fF), since a Liberty arc cannot depend on
+the load of another pin, while the early arc sees no outside load. Release 1.1
+gives every such output a buffer of its own, so that the port is the only load
+of every output port net, and its views agree with the block. The views of
+release 1.0 also left the derates out of their clock-to-output arcs, which
+the hand-off stage now adds.
 
 8 Power
 =======

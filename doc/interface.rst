@@ -126,8 +126,11 @@ Bits       Field            Content
 127:115    reserved         zero
 =========  ===============  ===================================================
 
-3 Ring Packet
-=============
+3 Ring Packet and Registers
+===========================
+
+3.1 Packet
+----------
 
 A ring packet is one 16-bit beat. Its fields are given below.
 
@@ -142,8 +145,35 @@ Bits     Field        Content
 =======  ===========  ====================================================
 
 A request for the ``n``-th node after the controller (the first being node 0)
-is sent with ``hops = n``. The register map is the specification's section
-7.1.
+is sent with ``hops = n``. A write returns the register's new value, and a
+write to a read-only address changes nothing and returns its value.
+
+3.2 Registers
+-------------
+
+Each node holds the registers below. A write sets every field of its
+register.
+
+=======  ======  ==============  ======  =====  ==============================================
+Address  Bits    Field           Access  Reset  Content
+=======  ======  ==============  ======  =====  ==============================================
+0        7:0     ``WEIGHT``      RW      4      vector-cost weight
+1        0       enable          RW      1      references start only while it is set
+1        7:1     ``FIELD_BIAS``  RW      0      bias against field mode, unsigned
+2        7:0     ``STATUS``      RO      0      completed references, modulo 256
+3        7:0     reserved        RO      0      reads as zero
+=======  ======  ==============  ======  =====  ==============================================
+
+A reference is coded in field mode when ``J_top + J_bottom + 4 x FIELD_BIAS``
+is less than ``J_frame`` (the specification, section 4.4), so a bias moves the
+decision towards frame mode, and a bias of 0 decides as release 1.0 does. Each
+reference uses the weight and the bias that the block held when it started,
+and the result word does not carry them. Writes during a reference and resets
+of one domain follow the order rules of section 4.
+
+Release 1.0 does not store ``CONTROL`` bits 7 to 1. They read as zero, and a
+write returns them as zero, whatever was written. A read of ``CONTROL`` in
+release 1.1 returns the bias as written.
 
 4 Order Rules and Shared Resources
 ==================================
@@ -159,14 +189,19 @@ Fill into a set still being searched   ``fill_ready`` stays low until the last r
                                        has been issued.
 Current words for a block whose store  ``cur_ready`` stays low until the last read of the earlier
 half is in use                         block's last reference has been issued.
-Weight written during a reference      The running reference keeps the weight of its context. The next
-                                       reference to start uses the new weight if the write's handshake
+Weight or bias written in a reference  The running reference keeps the weight and bias of its context. The
+                                       next reference to start uses the new value if the write's handshake
                                        completed before that start.
 ``res_ready`` low                      The result stays offered. The search continues while a result
                                        entry is free and waits at the next reference start otherwise.
 Core reset during a transfer           The transfer is dropped with every reference in flight. All
                                        neighbours on ``clk`` are reset with the block.
 Ring reset with packets in flight      The packets are dropped. The whole ring is reset together.
+Ring reset alone, ``FIELD_BIAS`` set   ``FIELD_BIAS`` reads 0 with the other defaults. A reference that
+                                       starts before the core has copied the defaults uses the earlier
+                                       weight and bias.
+Core reset alone, ``FIELD_BIAS`` set   ``FIELD_BIAS`` keeps its value. The core reloads it with the weight,
+                                       and every reference after the reset uses it.
 Seed, fill and current streams         Independent. Each waits on its own ready, and a source must not
                                        wait for one stream before offering another.
 =====================================  ==================================================================

@@ -162,9 +162,17 @@ scored. A flat block therefore returns ``(0, 0)`` at every weight.
 4.4 Mode decision
 -----------------
 
-With ``J_top``, ``J_bottom`` and ``J_frame`` the costs of the three winners,
-the reference is coded in field mode when ``J_top + J_bottom < J_frame``
-(an 18-bit compare), and in frame mode otherwise.
+With ``J_top``, ``J_bottom`` and ``J_frame`` the costs of the three winners
+and ``FIELD_BIAS`` the bias in the reference's context (section 6.3), the
+reference is coded in field mode when::
+
+    J_top + J_bottom + 4 x FIELD_BIAS < J_frame
+
+and in frame mode otherwise. A tie gives frame mode. A field cost is at most
+32,640 + 255 x 32 = 40,800, so the left side is at most 2 x 40,800 + 4 x 127
+= 82,108. The RTL forms it in 19 bits, which hold any sum of two 17-bit costs
+and 508, so it never wraps. With ``FIELD_BIAS`` at 0 every result equals that
+of release 1.0 (section 14).
 
 4.5 Search order
 ----------------
@@ -298,6 +306,18 @@ Module                 Function
 ``ime_reset_sync``     Reset synchronizer with scan bypass.
 =====================  ==========================================================================
 
+Release 1.1 adds the 35 registers below for the field bias (section 4.4), 7
+on ``ring_clk`` and 28 on ``clk``.
+
+=====================  ========================  ============  =====  ==========================================
+Module                 Register                  Clock         Bits   Content
+=====================  ========================  ============  =====  ==========================================
+``ime_ring_node``      ``field_bias``            ``ring_clk``  7      ``CONTROL`` bits 7 to 1
+``ime_cfg_sync``       ``field_bias_copy``       ``clk``       7      core copy of the held word
+``ime_search_seq``     ``context_field_bias``    ``clk``       14     bias of each of the two contexts
+``ime_mode_decide``    ``field_bias``            ``clk``       7      bias of the ending reference
+=====================  ========================  ============  =====  ==========================================
+
 6.2 Window store sets
 ---------------------
 
@@ -321,16 +341,22 @@ A reference starts when all of the following hold:
 * a result buffer entry is free,
 * the core's configuration is valid (section 7.3) and the enable bit is set.
 
-At its start the reference captures a context: the weight, the window centre,
-the reference index, the last flag and the result buffer entry. The context's
-tag travels with the pass, dy and pair down the pipeline, and best select and
-mode decision use the context of the data that they hold. A weight written
-while a reference runs is first used by the next reference to start. A result
-buffer entry is taken from its reference's start until its result transfers.
-Once started, a reference runs to its end without a stall. When every
-condition holds at the last read of a reference, the next reference issues its
-first read in the following cycle, so back-to-back references take exactly
-``PASSES x 136`` cycles each.
+At its start the reference captures a context: the weight, the field bias, the
+window centre, the reference index, the last flag and the result buffer entry.
+The weight and the bias come from the core's copy of the held words (section
+7.3). The context's tag travels with the pass, dy and pair down the pipeline,
+and best select and mode decision use the context of the data that they hold.
+Mode decision selects the centre (``cx``, ``cy``), index, last flag and bias
+of the ending reference by the ending tag and registers them on the same edge.
+At ``COLUMNS = 8`` best select has one lane, and the ending tag can already
+name the next reference in the cycle in which the winners are complete, so the
+bias is registered with the centre and not selected in that cycle. A weight or
+bias written while a reference runs is first used by the next reference to
+start (section 7.1). A result buffer entry is taken from its reference's start
+until its result transfers. Once started, a reference runs to its end without
+a stall. When every condition holds at the last read of a reference, the next
+reference issues its first read in the following cycle, so back-to-back
+references take exactly ``PASSES x 136`` cycles each.
 
 6.4 Latencies
 -------------
@@ -437,18 +463,37 @@ The registers below sit in the ring node and are reached by ring packets.
 Address  Name         Access  Default  Content
 =======  ===========  ======  =======  ===============================================
 0        ``WEIGHT``   RW      4        vector-cost weight, 8 bits
-1        ``CONTROL``  RW      1        bit 0 is the enable, bits 7 to 1 read as zero
+1        ``CONTROL``  RW      1        enable and ``FIELD_BIAS``
 2        ``STATUS``   RO      0        completed references, modulo 256
 3        reserved     RO      0        reads as zero
 =======  ===========  ======  =======  ===============================================
 
+The fields of ``CONTROL`` are given below.
+
+=====  ==============  ======  =======  ==========================================
+Bits   Field           Access  Default  Content
+=====  ==============  ======  =======  ==========================================
+0      enable          RW      1        references start only while it is set
+7:1    ``FIELD_BIAS``  RW      0        bias against field mode, unsigned, in
+                                        steps of 4 cost units (section 4.4)
+=====  ==============  ======  =======  ==========================================
+
 A reference is completed when its result transfers. Clearing the enable bit
 lets the running reference finish and stops new ones from starting.
+
+A reference uses the weight and ``FIELD_BIAS`` of its context, which it
+captures at its start (section 6.3). A write of either while a reference runs
+leaves that reference unchanged. The next reference to start uses the new
+value if the core copied the held word before that start (section 7.3).
+
+Release 1.0 is the same RTL without the release 1.1 change (section 14). It
+does not store ``CONTROL`` bits 7 to 1, which read as zero, and a write
+returns them as zero.
 
 7.2 Packets
 -----------
 
-A packet is one 16-bit beat (section "Ring packet" of the interface). A node
+A packet is one 16-bit beat (the interface, section 3.1). A node
 claims a request whose hop count is zero. It replaces the request by a reply
 in the same place of the stream: a read returns the register's value, and a
 write updates the register and returns its new value. A write to a read-only
@@ -465,7 +510,11 @@ The configuration reaches the core as held words (``WEIGHT`` and ``CONTROL``)
 qualified by a toggle, and the status returns the same way. Each toggle
 crosses through a two-flop synchronizer, and a held word is copied only in the
 cycle after its synchronized toggle changes, when the word has been stable for
-at least two cycles of the receiving clock.
+at least two cycles of the receiving clock. The core copies the weight, the
+enable and ``FIELD_BIAS`` together in that cycle. ``CONTROL`` crosses as 8
+bits, from the ring node's ``enable`` and ``field_bias`` registers, and the
+bias reaches ``clk`` by no other path. In release 1.0 only the enable crosses,
+since bits 7 to 1 are constant.
 
 ==================================  ========================================================================
 Event                               Action
@@ -503,12 +552,16 @@ The core's configuration copy has no reset. A core reset clears a valid flag,
 which is set when the copy is next loaded, and no reference starts while it is
 clear. The core therefore reloads the held words before its first reference.
 After a core reset alone the ring's ``STATUS`` reads 0 once the handshake has
-completed, whatever the count was before. After a ring reset alone the
-registers read their defaults, the core takes the defaults, and ``STATUS``
-reads 0 until the status handshake completes and then the core's count. Each
-handshake completes within 12 cycles of ``ring_clk`` in ``func``. Core resets
-repeated less than about 26 ``clk`` cycles apart delay the ``STATUS`` update
-until they stop.
+completed, whatever the count was before. ``FIELD_BIAS`` keeps its value in
+the ring, and the core reloads it with the weight through the configuration
+request, so every reference after the reset uses the value last written.
+After a ring reset alone the registers read their defaults (``FIELD_BIAS``
+reads 0), the core takes the defaults, and ``STATUS`` reads 0 until the status
+handshake completes and then the core's count. The core takes the default
+weight and bias only through the held words, so a reference that starts
+before the copy uses the earlier ones. Each handshake completes within 12
+cycles of ``ring_clk`` in ``func``. Core resets repeated less than about 26
+``clk`` cycles apart delay the ``STATUS`` update until they stop.
 
 8 Test Structures
 =================
@@ -897,3 +950,68 @@ Reset                       no control output unknown after reset               
 Size                        about 50,000 standard cells planned, ``COLUMNS``      synthesis record; 36,064 cells at
                             from 7 to 10 chosen to come nearest                   ``COLUMNS = 10``, the nearest value
 ==========================  ====================================================  ========================================
+
+14 Releases
+===========
+
+Release 1.0 is built from the RTL as it stands. Release 1.1 adds the field
+bias of section 4.4 and is made as a functional ECO on the routed database of
+release 1.0. Its RTL is a patch applied by make to a copy, so the RTL and flow
+of release 1.0 stay unchanged and its database still rebuilds from the same
+checkout. The two releases differ as given below.
+
+=====================  ==========================================  ==========================================
+Item                   Release 1.0                                 Release 1.1
+=====================  ==========================================  ==========================================
+``CONTROL`` bits 7:1   not stored, read as zero                    ``FIELD_BIAS``, RW, default 0
+                                                                   (section 7.1)
+
+Mode decision          field mode when ``J_top + J_bottom <        field mode when ``J_top + J_bottom +
+                       J_frame``, an 18-bit compare                4 x FIELD_BIAS < J_frame``, a 19-bit
+                                                                   compare (section 4.4)
+
+``CONTROL`` crossing   the enable, 1 bit                           the enable and ``FIELD_BIAS``, 8 bits
+                                                                   (section 7.3)
+
+Field bias registers   none                                        35 (section 6.1)
+
+Output ports           34 output port nets also drive cells        the port is the only load of every
+                       inside the block                            output port net
+=====================  ==========================================  ==========================================
+
+The 34 output port nets of release 1.0 are those of 17 ``res_data`` bits,
+which also feed the result buffer's hold logic, of ``res_data[13]``, which
+also feeds the buffers of ``res_data[14]`` and ``res_data[15]``, of 14
+``ring_out_data`` bits, and of ``ring_in_ready`` and ``res_valid``. In release
+1.1 the port is the only load of every output port net. Where the port already
+has a port buffer (``res_valid`` and ``ring_in_ready``), the other loads move
+to that buffer's input. Where the inside loads were part of the replaced
+logic (``ring_out_data[1]`` to ``[7]``), they go with it. Every other such
+port gets a new buffer of its own, placed as near its pin as the rule for the
+SRAM channels below allows.
+
+The ECO keeps the ports, the pin shapes and their order, the outline and the
+placement of every cell of release 1.0 that it does not replace. It is held to
+the rules below and to every target of section 13.
+
+=====================  ===========================================================================
+Item                   Rule
+=====================  ===========================================================================
+New cells              Placed beside their logic (ring node and crossing in the south, mode
+                       decision in the east) in place of decaps and fillers, since the routed
+                       database has no free site. None is placed in the SRAM channels, which
+                       hold the drop margin of section 11.
+
+Decaps and fillers     The decaps and fillers under new cells are listed, with their reason,
+                       in the ECO's record. The sign-off's frozen check does not compare fill
+                       cells, so only the replaced logic cells are its exceptions. Only plain
+                       fillers are put back.
+
+New flops              Each joins an ungated leaf buffer of its clock, a few to a leaf, and the
+                       leaf's arrival is checked before routing. A flop behind a clock gate
+                       would not capture while its unit is idle. The new flops join the scan
+                       chains of their clock.
+
+Size                   Cells added and removed together at most 1% of the placed logic cells,
+                       fill, decaps and taps not counted. No logic cell of release 1.0 is moved.
+=====================  ===========================================================================
