@@ -55,8 +55,12 @@ eco-bench: eco-sources
 # date moves only when it is synthesized again
 eco-synth: $(ECO_NETLIST)
 
+# The synthesis stage's own rule makes the netlist in the inner make, which
+# runs with the ECO's folder as its synthesis folder
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)))
 $(ECO_NETLIST): eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL_DIR=$(ECO_RTL_DIR)
+endif
 
 eco-equiv: eco-synth
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_RTL_DIR=$(ECO_RTL_DIR) \
@@ -225,3 +229,12 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.tcl
 	    FLOW_PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+
+# Overflow of a whole global route of the ECO's placement, as the route stage
+# of release 1.0 counts it; nothing is saved
+.PHONY: eco-congestion
+eco-congestion: $(ECO_LAYOUT)/eco_2_groute.odb
+	ECO_START=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	    $(PNR) flow/eco_congestion.tcl > $(ECO_LAYOUT)/logs/eco_congestion.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/logs/eco_congestion.log; exit 1; }
+	@grep -h '^eco congestion' $(ECO_LAYOUT)/logs/eco_congestion.log
