@@ -1,6 +1,6 @@
 --- a/tb/nowra_ime_tb.sv
 +++ b/tb/nowra_ime_tb.sv
-@@ -34,6 +34,12 @@
+@@ -34,6 +34,15 @@
      localparam real RING_PERIOD_NS    = 5.0;
      localparam real RING_PHASE_NS     = 1.337;
      localparam real SLOW_RING_NS      = 12.0;
@@ -10,10 +10,13 @@
 +    localparam real EDGE_MARGIN_NS    = 0.05;
 +    localparam int  BIAS_AHEAD_FIRST  = 4;       // late bias writes, cycles before the first result
 +    localparam int  BIAS_AHEAD_LAST   = 34;
++    localparam int  STATUS_SEND_EDGES = SYNC_EDGES + 24;  // rst_n release to the send of the count
++    localparam int  CUT_GAP_FIRST     = 8;       // release to the next core reset, in cycles
++    localparam int  CUT_GAP_LAST      = 40;
  
      localparam int  EXP_RES           = 0;
      localparam int  EXP_ALT           = 1;
-@@ -43,6 +49,7 @@
+@@ -43,6 +52,7 @@
      localparam int  CASE_WORKLOAD     = 1;
      localparam int  CASE_DIRECTED     = 2;
      localparam int  CASE_WEIGHTS      = 3;
@@ -21,7 +24,7 @@
  
      localparam logic [1:0] REG_WEIGHT   = 2'd0;
      localparam logic [1:0] REG_CONTROL  = 2'd1;
-@@ -256,18 +263,38 @@
+@@ -256,18 +266,38 @@
      logic [127:0] c_res    [0:MAX_REFS-1];
      logic [127:0] c_alt    [0:MAX_REFS-1];
      logic [31:0]  c_len    [0:1];
@@ -65,7 +68,7 @@
          string      path;
          int         nref;
          int         nblk;
-@@ -294,17 +321,33 @@
+@@ -294,17 +324,33 @@
          c_weight[base + nref - 1]                  = '1;
          c_res[base + nref - 1]                     = '1;
          c_alt[base + nref - 1]                     = '1;
@@ -100,7 +103,7 @@
          // Blocks from the seeds' last flags
          blocks = 0;
          for (int r = base; r < base + nref; r++) begin
-@@ -345,11 +388,15 @@
+@@ -345,11 +391,15 @@
      int          plan_blk_ord [0:MAX_PLAN-1];
      int          plan_ref     [0:MAX_PLAN-1];
      logic [7:0]  plan_w       [0:MAX_PLAN-1];
@@ -116,7 +119,7 @@
      int          plan_nblk    = 0;
      int          plan_nref    = 0;
      bit          plan_active  = 1'b0;
-@@ -369,11 +416,15 @@
+@@ -369,11 +419,15 @@
              r = block_first[block] + i;
              plan_ref[plan_nref]     = r;
              plan_w[plan_nref]       = c_weight[r][7:0];
@@ -132,7 +135,7 @@
              plan_nref++;
          end
          plan_nblk++;
-@@ -385,6 +436,108 @@
+@@ -385,6 +439,108 @@
      endfunction
  
      // ========================================================================
@@ -241,7 +244,7 @@
      // Core side: sources, sink and checks
      // ========================================================================
  
-@@ -437,32 +590,69 @@
+@@ -437,32 +593,69 @@
      endfunction
  
      function automatic void check_result(input logic [127:0] data);
@@ -323,7 +326,7 @@
          res_was_alt[res_pos] = is_alt && !is_res;
          res_time[res_pos]    = cyc;
          res_pos++;
-@@ -698,6 +888,7 @@
+@@ -698,6 +891,7 @@
          sram_begun         = 0;
          sram_search        = -1;
          sram_step          = 0;
@@ -331,7 +334,7 @@
      endfunction
  
      function automatic slot_mask_t sram_slot_bit(input int slot);
-@@ -798,6 +989,7 @@
+@@ -798,6 +992,7 @@
              sram_step   = 0;
              sram_begun++;
              sram_searches++;
@@ -339,7 +342,7 @@
          end
          if (sram_search < 0)
              return;
-@@ -1115,6 +1307,7 @@
+@@ -1115,6 +1310,7 @@
      logic [7:0] node_regs [0:1][0:3];
      int         dut_writes   = 0;
      int         core_weight  = 4;
@@ -347,7 +350,7 @@
  
      function automatic void ring_defaults();
          reg_weight  = 8'd4;
-@@ -1157,7 +1350,7 @@
+@@ -1157,7 +1353,7 @@
              end
              REG_CONTROL: begin
                  if (write)
@@ -356,7 +359,7 @@
                  value = reg_control;
              end
              REG_STATUS: begin
-@@ -1218,6 +1411,13 @@
+@@ -1218,6 +1414,13 @@
          core_weight = w;
      endtask
  
@@ -370,7 +373,7 @@
      task automatic check_reg(input logic [1:0] addr, input logic [7:0] expected, input string what);
          logic [7:0] value;
          dut_read(addr, value);
-@@ -1293,7 +1493,12 @@
+@@ -1293,7 +1496,12 @@
              end
              if (plan_epoch != epoch)
                  return;
@@ -384,7 +387,7 @@
              if (plan_epoch != epoch)
                  return;
              fill_lim = n + 1 < holds.size() ? holds[n + 1] * FILL_WORDS + FILL_WORDS - 1
-@@ -1301,11 +1506,12 @@
+@@ -1301,11 +1509,12 @@
          end
      endtask
  
@@ -400,7 +403,7 @@
          plan_active = 1'b0;
          plan_epoch++;
          seed_pos  = 0;
-@@ -1318,10 +1524,12 @@
+@@ -1318,10 +1527,12 @@
          hold_list.delete();
          if (manage) begin
              w = core_weight;
@@ -414,7 +417,7 @@
              end
              if (hold_list.size() > 0)
                  fill_lim = hold_list[0] * FILL_WORDS + FILL_WORDS - 1;
-@@ -1342,6 +1550,8 @@
+@@ -1342,6 +1553,8 @@
          start_plan(manage);
          wait_results(plan_nref);
          core_weight = plan_nref > 0 ? int'(plan_w[plan_nref - 1]) : core_weight;
@@ -423,7 +426,7 @@
      endtask
  
      task automatic core_reset(input int restart);
-@@ -1352,6 +1562,7 @@
+@@ -1352,6 +1565,7 @@
          while (core_rst_cnt > 0)
              @(posedge clk);
          core_weight = int'(reg_weight);
@@ -431,7 +434,7 @@
      endtask
  
      task automatic wait_reset_asserted();
-@@ -1379,6 +1590,7 @@
+@@ -1379,6 +1593,7 @@
          while (ring_rst_cnt > 0)
              @(posedge clk);
          core_weight = 4;
@@ -439,7 +442,7 @@
      endtask
  
      // Quiet end: no further result, every expected one received
-@@ -1504,6 +1716,7 @@
+@@ -1504,6 +1719,7 @@
      endtask
  
      task automatic run_random();
@@ -447,7 +450,7 @@
          ring_nodes = 1'b1;
          seed_gap   = pick(10, 60);
          fill_gap   = pick(10, 60);
-@@ -1513,8 +1726,20 @@
+@@ -1513,8 +1729,20 @@
          ring_stall = pick(10, 50);
          note($sformatf("gaps seed %0d%% fill %0d%% cur %0d%%, stalls result %0d%%, ring %0d%%/%0d%%",
                         seed_gap, fill_gap, cur_gap, res_stall, ring_gap, ring_stall));
@@ -469,7 +472,7 @@
          traffic_on = 1'b1;
          fork
              ring_traffic();
-@@ -1531,7 +1756,8 @@
+@@ -1531,7 +1759,8 @@
          ring_stall = 0;
          check_status(xfer_count, "after the random case");
          check_reg(REG_WEIGHT, 8'd4, "weight after traffic");
@@ -479,7 +482,36 @@
          settle(1000);
      endtask
  
-@@ -1879,9 +2105,9 @@
+@@ -1861,6 +2090,28 @@
+         check_status(xfer_count, "after a core reset with the ring clock slowed");
+         ring_period_ns = RING_PERIOD_NS;
+         ring_cycles(4);
++
++        // Status send cut by the next core reset
++        // The gap grows by one cycle a reset, and the first send of the count
++        // (0) then lasts a single cycle before the next reset clears the
++        // toggle. The second train starts half a ring period later, and one of
++        // the two pulses falls between ring edges, where the ring misses it and
++        // keeps the old count. STATUS must still read 0 once the resets stop.
++        for (int shift = 0; shift < 2; shift++) begin
++            plan_clear();
++            plan_add_case(CASE_WORKLOAD, 6 + shift, 1);
++            run_plan(1'b0);
++            check_status(xfer_count, "before a train of core resets");
++            @(posedge ring_clk);
++            repeat (1 + shift * int'(ring_period_ns / (2.0 * period_ns))) @(posedge clk);
++            core_reset(-1);
++            for (int gap = CUT_GAP_FIRST; gap <= CUT_GAP_LAST; gap++) begin
++                core_reset_at = cyc + gap;
++                wait_core_reset_done();
++            end
++            repeat (STATUS_SEND_EDGES) @(posedge clk);
++            check_status(0, $sformatf("after core resets %0d to %0d cycles apart", CUT_GAP_FIRST, CUT_GAP_LAST));
++        end
+         settle(1000);
+     endtask
+ 
+@@ -1879,9 +2130,9 @@
          dut_write(REG_WEIGHT, 8'h5a);
          check_reg(REG_WEIGHT, 8'h5a, "written");
          dut_write(REG_CONTROL, 8'hff);
@@ -491,7 +523,7 @@
          dut_write(REG_CONTROL, 8'h01);
          dut_write(REG_STATUS, 8'h77);
          check_reg(REG_STATUS, 8'h00, "read-only");
-@@ -2203,6 +2429,207 @@
+@@ -2203,6 +2454,207 @@
          settle(1000);
      endtask
  
@@ -699,7 +731,7 @@
      // ---- xcheck ----------------------------------------------------------
  
      task automatic run_xcheck();
-@@ -2245,6 +2672,7 @@
+@@ -2245,6 +2697,7 @@
          load_case(CASE_WORKLOAD, "workload");
          load_case(CASE_DIRECTED, "directed");
          load_case(CASE_WEIGHTS,  "weights");
@@ -707,7 +739,7 @@
  
          // Both resets from time zero
          while (core_rst_cnt > 0 || ring_rst_cnt > 0)
-@@ -2261,12 +2689,16 @@
+@@ -2261,12 +2714,16 @@
              "ring":        begin watchdog =  40000; run_ring();        end
              "ring_reset":  begin watchdog =  40000; run_ring_reset();  end
              "both_resets": begin watchdog = 120000; run_both_resets(); end
