@@ -15,3 +15,20 @@ nowra_ime,setup_slack_ns,0.043516
 nowra_ime,synth_cells,36064
 nowra_ime,timed_endpoints,38506
 nowra_ime,wire_length_um,826525
+nowra_ime-bias,bench_block_cycles,1360
+nowra_ime-bias,bench_power_from_ns,2692
+nowra_ime-bias,bench_power_to_ns,30907
+nowra_ime-bias,cell_area_um2,7017.62
+nowra_ime-bias,core_area_um2,65847.9
+nowra_ime-bias,die_area_um2,66984
+nowra_ime-bias,eco_cell_changes,340
+nowra_ime-bias,excepted_endpoints,996
+nowra_ime-bias,exceptions,10
+nowra_ime-bias,hold_slack_ns,0.008314
+nowra_ime-bias,max_delays_ns,37.829
+nowra_ime-bias,period_ns,0.943
+nowra_ime-bias,power_mw,101.327
+nowra_ime-bias,setup_slack_ns,0.042101
+nowra_ime-bias,synth_cells,36193
+nowra_ime-bias,timed_endpoints,38646
+nowra_ime-bias,wire_length_um,832972
