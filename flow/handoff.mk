@@ -15,14 +15,14 @@ HANDOFF_CHECK_REPORT = $(HANDOFF_CHECK_DIR)/check_views.rpt
 # The resets are timed in the block against a maximum delay with the clock
 # latency ignored (constraints, reset section), which a timing view cannot
 # hold, so their setup arcs are known to differ.
-HANDOFF_LISTED = 'rst_n=bound by a maximum delay from the port in the block; the chip takes the bound from the SDC' \
-                 'ring_rst_n=bound by a maximum delay from the port in the block; the chip takes the bound from the SDC'
+HANDOFF_RESET_REASON = bound by a maximum delay from the port in the block; the chip takes the bound from the SDC
+HANDOFF_LISTED = --listed 'rst_n=$(HANDOFF_RESET_REASON)' --listed 'ring_rst_n=$(HANDOFF_RESET_REASON)'
 
 .PHONY: handoff-check handoff-check-timing handoff-check-bad
 
 handoff-check: handoff-check-timing
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --timing $(HANDOFF_CHECK_DIR) \
-	    $(addprefix --listed ,$(HANDOFF_LISTED)) > $(HANDOFF_CHECK_REPORT); status=$$?; \
+	    $(HANDOFF_LISTED) > $(HANDOFF_CHECK_REPORT); status=$$?; \
 	    grep -v -E ' (agree|no arc) ' $(HANDOFF_CHECK_REPORT); \
 	    echo "handoff check: every port in $(HANDOFF_CHECK_REPORT)"; exit $$status
 
