@@ -227,9 +227,9 @@ ECO-2         bias runs, back-to-back references with   pass, also on the ECO ne
 
 ECO-3         equivalence of the ECO netlist with the   equivalence passed (6 of 6 items),            Release 1.1 ECO Record,
               patched RTL, gate-level testbench, and    gate-level bench passed, insertion 321.4 ps   sections 3 and 5
-              clock report of the ECO layout at SS and  at SS and 197.8 ps at FF, skew 69.8 and
-              FF                                        48.8 ps, port registers 290.5 to 311.0 ps
-                                                        at SS and 183.2 to 197.4 ps at FF
+              clock report of the ECO layout at SS and  at SS and 197.8 ps at FF, skew 69.7 and
+              FF                                        48.8 ps, port registers 290.5 to 311.1 ps
+                                                        at SS and 183.3 to 197.4 ps at FF
 
 ECO-4         frozen check, with cells added and        frozen passed, 266 cells added and 74         Release 1.1 ECO Record,
               removed together against 1% of the        removed (340 against 475), none moved or      section 2

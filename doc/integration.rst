@@ -120,19 +120,20 @@ the registers that launch or capture the ``seed_``, ``fill_``, ``cur_`` and
 same time, and the fetcher, the encoder, the seed source and the front end
 must build their own trees to the same nominal at their port registers, so
 that a hand-off between the stages carries no skew budget. The nominal and
-the figures of the routed block (run G6, from its clock report) are given
-below. Arrivals are in ps from the ``clk`` pin, midway between early and late.
+the figures of the routed block of release 1.1 (run E2, from its clock
+report) are given below. Arrivals are in ps from the ``clk`` pin, midway
+between early and late.
 
 ==========================================  ===========  ===========  ================  ================
-Quantity                                    Nominal, SS  Nominal, FF  Run G6, SS        Run G6, FF
+Quantity                                    Nominal, SS  Nominal, FF  Run E2, SS        Run E2, FF
 ==========================================  ===========  ===========  ================  ================
-Arrival at the port registers               300 +- 25    190 +- 25    290.6 to 310.4    182.3 to 197.3
-Mean arrival at the port registers                                    301.0             187.7
-Insertion to the flop clock pins            at most 350  at most 350  321.4             197.5
-Insertion to the SRAM clock pins            at most 350  at most 350  284.5             178.4
-Skew over the flop clock pins                                         32.7              29.3
-Skew over the SRAM clock pins                                         32.9              29.6
-Skew over all sinks                         at most 80   at most 80   69.8              48.7
+Arrival at the port registers               300 +- 25    190 +- 25    290.5 to 311.1    183.3 to 197.4
+Mean arrival at the port registers                                    301.3             188.0
+Insertion to the flop clock pins            at most 350  at most 350  321.4             197.8
+Insertion to the SRAM clock pins            at most 350  at most 350  284.6             178.5
+Skew over the flop clock pins                                         32.7              29.6
+Skew over the SRAM clock pins                                         33.0              29.5
+Skew over all sinks                         at most 80   at most 80   69.7              48.8
 SRAM clock pins ahead of the flops          at most 45   about 25     40.0              23.7
 Worst clock slew at the flop clock pins                               31.9              18.7
 Worst clock slew at the SRAM clock pins                               27.6              15.7
@@ -297,7 +298,7 @@ the hand-off stage now adds.
 8 Power
 =======
 
-The block's power and supply figures are given below, from run G6. The power
+The block's power and supply figures are given below, from run E2. The power
 is that of the testbench's workload run at TT (0.70 V), with every SRAM charged
 2.5 mW (the specification, section 11.2). The drops of the chip's levels add,
 so the block's own drop is counted against the chip's budget of 3% of the
@@ -306,9 +307,9 @@ supply on each rail.
 ====================================  ==========================================
 Item                                  Figure
 ====================================  ==========================================
-Run                                   G6
+Run                                   E2
 Block at TT, planned                  about 50 mW
-Block at TT, workload run             101.2 mW, of which the SRAMs 60.4 mW
+Block at TT, workload run             101.3 mW, of which the SRAMs 60.4 mW
 Own static drop, ``VDD``              2.74% (19.2 mV)
 Own static drop, ``VSS``              2.65% (18.6 mV)
 Share of the chip's 3% on ``VDD``     91%
@@ -332,7 +333,7 @@ Every instance must be placed unmirrored, with its origin on the chip's bump
 grid so that these positions fall on the chip's ``VDD`` and ``VSS`` bumps. A
 mirrored or shifted instance puts other straps under the bumps, and its drop
 must then be computed again. The block's sign-off holds its own drop to 3% on
-each rail (the specification, section 11.2), which run G6 meets. Since it
+each rail (the specification, section 11.2), which runs G6 and E2 meet. Since it
 takes about 90% of the chip's budget, the chip's own grid and bumps must keep
 their share to about 0.3% where an instance stands.
 

@@ -36,13 +36,22 @@ G6    whole sign-off, commit 6fec23d       routed, GDS       +44 ps    0        
 R1    release 1.0, commit b00f218,         routed, GDS       +44 ps    0        +8 ps    38 edges        0      35,001 um2  release
       make signoff, then the record and
       the release bars (R2, R3)
+E1    release 1.1 ECO in the working       routed, GDS       +42 ps    0        +8 ps    11 edges        0      35,028 um2  eco
+      build, checks by group and the
+      first record of nowra_ime-bias
+E2    release 1.1, make signoff of both    routed, GDS       +42 ps    0        +8 ps    11 edges        0      35,028 um2  release, section 4; eco
+      layouts from a clean checkout, then
+      the record and the release bars
+      (E3, E4)
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
 on M2 to M7, before detailed routing. In runs G1 to G5 and O1 slack and hold
 are the flow's own figures at SS and FF after routing, except in runs G3 and
 G5, which give the sign-off's slack check. DRC in run G2 counts the router's
-markers. The area of the placement and routing rows counts macros and
+markers. In runs E1 and E2 overflow is that of a whole global route of the
+ECO's placement (``make eco-congestion``); the ECO itself is routed
+incrementally. The area of the placement and routing rows counts macros and
 standard cells. In run F1 the sign-off's slack is the worst over every mode
 and corner, and DRC counts the markers of rules that stock blocks do not
 break.
