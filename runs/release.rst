@@ -82,5 +82,54 @@ track each, stays open in ``signoff/pending`` (``runs/closure.rst``,
 section 2). It is a target of the flow and not a check of the sign-off
 command. The drc check covered 141 of the die's 704 windows in each run, and
 the three draws together 252. The clock-to-output of ``res_data[14]`` and
-``res_data[15]`` in the timing views is not explained
-(``doc/integration.rst``, section 7). The views were not tried in a chip.
+``res_data[15]`` in the timing views was not explained in release 1.0; it is
+traced in ``runs/eco.rst``, section 4. The views were not tried in a chip.
+
+4 Release 1.1
+=============
+
+Release 1.1 is commit ``05034a9``. It was built from a clean checkout of that
+commit (``git archive``, with ``build`` a link to an empty cache folder), in
+three runs, one after the other. Run E1, on the ECO layout of the working
+build, had written the first record of ``nowra_ime-bias`` (29 checks passed),
+which the record check of run E2 compares with.
+
+====  ===========================================================  ========  ===============================
+Run   Command                                                      Time      Verdict
+====  ===========================================================  ========  ===============================
+E2    ``make signoff THREADS=8``                                   51 min    SIGNOFF PASS for both
+                                                                             configurations (29 and 30
+                                                                             passed); ``make signoff: all
+                                                                             passed``
+E3    ``signoff run signoff/nowra_ime_eco.toml --record -j 8``     19 min    SIGNOFF PASS, 29 passed; the
+                                                                             record written
+E4    ``signoff run signoff/nowra_ime_eco.toml --release -j 8``    18 min    SIGNOFF PASS, 30 passed,
+                                                                             release bars
+====  ===========================================================  ========  ===============================
+
+Run E2 builds both layouts from the committed files: release 1.0 from the
+released RTL and flow, and the ECO from the patches on its routed database.
+It writes the ECO's hand-off views and runs on both layouts the project's own
+checks and the whole sign-off of their configuration. Its release 1.0 layout
+is the same as that of runs G6 and R1 (the final DEF has the same SHA-256
+digest), and so is its ECO layout as that of run E1. The record that run E3
+wrote equals the committed one, figure for figure.
+
+Run E4 ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nowra_ime-bias: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its report gives the verdict PASS with the release bars applied. In run
+E2 the project's own checks of the ECO layout all passed: the clock report,
+hold-buffer area (3.66%), SLVT share (7.59%), the floorplan and scan check
+(17 chains of 66 to 449 flops), the scan shift simulation of all 17 chains,
+the four-state check of the patched bench, the output port loads (167 of
+167), the views check at SS, TT and FF, and the check of the frozen
+exceptions against the ECO's records. The release 1.0 configuration and its
+checks passed in the same run as in run R1. After the release commit, the
+views check's reason for the two listed resets was passed as one argument;
+its report text had the option repeated inside, and its verdict was the same.
+
+The figures of release 1.1 and their comparison with release 1.0 are in
+``runs/eco.rst``, section 3.
