@@ -29,6 +29,11 @@ xcheck:
 	    +period_ns=$(BENCH_PERIOD_NS) > $(POPPY_DIR)/xcheck.log 2>&1; \
 	    $(call POPPY_VERDICT,$(POPPY_DIR)/xcheck.log)
 
+# The same check on the patched copies of release 1.1 (eco/eco.mk)
+.PHONY: eco-xcheck
+eco-xcheck: eco-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_BENCH) POPPY_DIR=$(ECO_DIR)/poppy
+
 # One bench run in four states: make bench-poppy TEST=random SEED=2
 bench-poppy:
 	mkdir -p $(POPPY_DIR)
