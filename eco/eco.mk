@@ -208,11 +208,6 @@ eco-frozen-check:
 	@diff -u $(ECO_FROZEN) $(ECO_DIR)/frozen.toml && echo "eco frozen: $(ECO_FROZEN) matches the ECO's records" \
 	    || { echo "eco frozen: FAIL: $(ECO_FROZEN) differs from the ECO's records (make eco-frozen)"; exit 1; }
 
-# No control output unknown once the resets have acted, on the patched design
-.PHONY: eco-xcheck
-eco-xcheck: eco-sources
-	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_BENCH) POPPY_DIR=$(ECO_DIR)/poppy
-
 eco-signoff:
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_eco
 

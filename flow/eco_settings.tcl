@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_settings.tcl
-# Settings and helpers of the release 1.1 ECO stages
+# Settings and procedures of the release 1.1 ECO stages
 # ============================================================================
 
 set eco_dir        $::env(ECO_BUILD)
