@@ -127,9 +127,12 @@ hold-buffer area (3.66%), SLVT share (7.59%), the floorplan and scan check
 the four-state check of the patched bench, the output port loads (167 of
 167), the views check at SS, TT and FF, and the check of the frozen
 exceptions against the ECO's records. The release 1.0 configuration and its
-checks passed in the same run as in run R1. After the release commit, the
-views check's reason for the two listed resets was passed as one argument;
-its report text had the option repeated inside, and its verdict was the same.
+checks passed in the same run as in run R1. Later commits changed only
+records and documents, a banner comment, where the four-state target of the
+patched bench is defined, and how the views check receives the reason of the
+two listed resets, which its report had printed with the option repeated
+inside; its verdict was the same. A clean checkout of the last of them
+passed CI (``.ci/run``) in 9 minutes.
 
 The figures of release 1.1 and their comparison with release 1.0 are in
 ``runs/eco.rst``, section 3.
