@@ -103,6 +103,19 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# The revision's tie cells stay by name, the unloaded cell of each pair too,
+# and each drives the read path alone, so that a later revision can move a
+# bit to the other cell of its pair in metal. Releases without the revision
+# register have none, and their run is unchanged.
+set revision_ties [get_cells -quiet *.u_revision.u_tie_*]
+if {[llength $revision_ties]} {
+    if {[llength $revision_ties] != 16} {
+        error "[llength $revision_ties] revision tie cells found, 16 expected"
+    }
+    set_dont_touch $revision_ties
+    set_dont_touch [get_nets *.u_revision.revision*]
+}
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------

@@ -34,6 +34,12 @@ xcheck:
 eco-xcheck: eco-sources
 	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_BENCH) POPPY_DIR=$(ECO_DIR)/poppy
 
+# And on those of release 1.2 (eco/spares.mk)
+.PHONY: spares-xcheck
+spares-xcheck: spares-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(SPARES_RTL)" BENCH_FILES=$(SPARES_BENCH) \
+	    POPPY_DIR=$(SPARES_DIR)/poppy
+
 # One bench run in four states: make bench-poppy TEST=random SEED=2
 bench-poppy:
 	mkdir -p $(POPPY_DIR)
