@@ -113,7 +113,8 @@ $(ECO_LAYOUT)/$(1).done: $(ECO_LAYOUT)/$(1).sha256
 	done; echo "eco: $(1) asked for more runs than allowed"; exit 1
 endef
 
-$(ECO_PATCH): $(ECO_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) scripts/eco_cones.py
+$(eval $(call content_stamp,$(ECO_LAYOUT)/patch.sha256,$(ECO_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) scripts/eco_cones.py,$(ECO_CHANGED)))
+$(ECO_PATCH): $(ECO_LAYOUT)/patch.sha256
 	@mkdir -p $(ECO_LAYOUT)
 	python3 scripts/eco_cones.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) --def $(FINAL_DEF) \
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --changed ,$(ECO_CHANGED)) \
@@ -132,8 +133,10 @@ ECO_BACKEND = BACKEND_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(E
               HANDOFF_DIR=$(ECO_DIR)/handoff
 ECO_HELD    = -o $(ECO_LAYOUT)/7_route.odb -o $(ECO_LAYOUT)/5_cts.odb -o $(FLOW_DIR)/6_place.odb
 
+$(ECO_LAYOUT)/7_route.odb: $(ECO_LAYOUT)/eco_droute.done
+$(eval $(call content_stamp,$(ECO_LAYOUT)/finish.sha256,$(ECO_LAYOUT)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
 $(ECO_LAYOUT)/8_final.odb $(ECO_FINAL_DEF) $(ECO_LAYOUT)/nowra_ime.final.v $(ECO_LAYOUT)/nowra_ime.spef &: \
-        $(ECO_LAYOUT)/eco_droute.done flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)
+        $(ECO_LAYOUT)/finish.sha256
 	@echo "eco: finish"
 	@BACKEND_BUILD=$(abspath $(ECO_LAYOUT)) BACKEND_FINAL_DEF=$(abspath $(ECO_FINAL_DEF)) \
 	    /usr/bin/time -f 'eco: finish wall %e s, peak %M kB' -o $(ECO_LAYOUT)/logs/finish.time \
@@ -142,7 +145,8 @@ $(ECO_LAYOUT)/8_final.odb $(ECO_FINAL_DEF) $(ECO_LAYOUT)/nowra_ime.final.v $(ECO
 	@cat $(ECO_LAYOUT)/logs/finish.time
 	@grep -h '^finish: \|^eco: ' $(ECO_LAYOUT)/logs/finish.log
 
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
+$(eval $(call content_stamp,$(ECO_LAYOUT)/gds.sha256,$(ECO_FINAL_DEF) flow/gds.py))
+$(ECO_FINAL_GDS): $(ECO_LAYOUT)/gds.sha256
 	python3 flow/gds.py --def $(ECO_FINAL_DEF) --top nowra_ime --out $@ \
 	    --lyt $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) \
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
@@ -219,7 +223,8 @@ ECO_PICTURE_AREA ?= 206 95 222 106
 
 eco-picture: $(ECO_PICTURE)
 
-$(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.tcl
+$(eval $(call content_stamp,$(ECO_LAYOUT)/reports/picture.sha256,$(ECO_FINAL_DEF) flow/picture.tcl,$(ECO_PICTURE_AREA)))
+$(ECO_PICTURE): $(ECO_LAYOUT)/reports/picture.sha256
 	FLOW_PICTURE_DEF=$(ECO_FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_WIRES='^eco|field_bias' \
 	    FLOW_PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \

@@ -47,7 +47,8 @@ finish: $(BACKEND_DIR)/8_final.odb
 gds: $(FINAL_GDS)
 backend: gds backend-timing
 
-$(BACKEND_DIR)/5_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC_FILES)
+$(eval $(call content_stamp,$(BACKEND_DIR)/cts.sha256,$(BACKEND_PLACED) flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC_FILES)))
+$(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/cts.sha256
 	$(call backend_step,cts)
 	@grep -h '^cts: \(slow\|fast\) ' $(BACKEND_LOGS)/cts.log | tail -6
 
@@ -56,16 +57,18 @@ $(BACKEND_DIR)/5_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(BACKEND_COMMON) $(FLO
 # allowed. The overflow stands open in signoff/pending.
 ROUTE_ALLOW_OVERFLOW ?= 1
 
-$(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,$(BACKEND_DIR)/route.sha256,$(BACKEND_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTE_ALLOW_OVERFLOW)))
+$(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/route.sha256
 	$(call backend_step,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW))
 	@grep -h '^route: ' $(BACKEND_LOGS)/route.log
 
-$(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: \
-        $(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,$(BACKEND_DIR)/finish.sha256,$(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
+$(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.sha256
 	$(call backend_step,finish)
 	@grep -h '^finish: ' $(BACKEND_LOGS)/finish.log
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(eval $(call content_stamp,$(BACKEND_DIR)/gds.sha256,$(FINAL_DEF) flow/gds.py))
+$(FINAL_GDS): $(BACKEND_DIR)/gds.sha256
 	python3 flow/gds.py --def $(FINAL_DEF) --top nowra_ime --out $@ \
 	    --lyt $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) \
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
@@ -78,7 +81,8 @@ LAYOUT_PICTURE := $(BACKEND_REPORTS)/layout.png
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+$(eval $(call content_stamp,$(BACKEND_REPORTS)/layout_picture.sha256,$(FINAL_DEF) flow/picture.tcl))
+$(LAYOUT_PICTURE): $(BACKEND_REPORTS)/layout_picture.sha256
 	FLOW_PICTURE_DEF=$(FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(BACKEND_LOGS)/layout_picture.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/layout_picture.log; exit 1; }
@@ -88,7 +92,8 @@ CONGESTION_PICTURE := $(BACKEND_REPORTS)/congestion.png
 
 congestion-picture: $(CONGESTION_PICTURE)
 
-$(CONGESTION_PICTURE): $(BACKEND_DIR)/7_route.odb flow/route_picture.tcl
+$(eval $(call content_stamp,$(BACKEND_REPORTS)/congestion_picture.sha256,$(BACKEND_DIR)/7_route.odb flow/route_picture.tcl))
+$(CONGESTION_PICTURE): $(BACKEND_REPORTS)/congestion_picture.sha256
 	BACKEND_PICTURE_DEF=$(BACKEND_DIR)/6_groute.def BACKEND_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -threads 8 flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/route_picture.log; exit 1; }
@@ -119,7 +124,8 @@ own-checks: clock-report hold-area slvt-share final-floorplan scan-sim
 
 clock-report: $(CLOCK_REPORT)
 
-$(CLOCK_REPORT): $(FINAL_DEF) scripts/clock_report.tcl $(BACKEND_COMMON) $(FLOW_SDC_FILES)
+$(eval $(call content_stamp,$(BACKEND_REPORTS)/clock_report.sha256,$(FINAL_DEF) scripts/clock_report.tcl $(BACKEND_COMMON) $(FLOW_SDC_FILES)))
+$(CLOCK_REPORT): $(BACKEND_REPORTS)/clock_report.sha256
 	@mkdir -p $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_WORK=$(BACKEND_DIR)/clock CLOCK_REPORT=$@.new \
 	    $(OPENROAD) -threads 8 scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_report.log 2>&1 \

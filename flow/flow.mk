@@ -42,6 +42,17 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	@cat $(FLOW_DIR)/logs/$(1).time
 endef
 
+# $(call content_stamp,STAMP,INPUTS[,TEXT]): STAMP holds a hash of the inputs'
+# content and of TEXT, and is written again only when that hash changes. A
+# result made from committed files depends on its stamp, not on the files.
+define content_stamp
+$(1): $(2) flow-inputs
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out flow-inputs,$$^); echo '$(PNR) $(PNR_VERSION) $(subst ',,$(3))'; } \
+	    | sha256sum | cut -c1-64 > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 $(eval $(call flow_stage,1_floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,2_scan,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_pdn,$(FLOW_DIR)/2_scan.odb))
@@ -73,7 +84,8 @@ check-floorplan: $(PLACED_DEF)
 
 flow-picture: $(PLACED_PICTURE)
 
-$(PLACED_PICTURE): $(FLOW_DIR)/6_place.odb flow/picture.tcl
+$(eval $(call content_stamp,$(FLOW_DIR)/placed_picture.sha256,$(FLOW_DIR)/6_place.odb flow/picture.tcl))
+$(PLACED_PICTURE): $(FLOW_DIR)/placed_picture.sha256
 	FLOW_PICTURE_DEF=$(FLOW_DIR)/6_place.def FLOW_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
