@@ -63,7 +63,7 @@ $(ECO_NETLIST): eco-sources
 endif
 
 eco-equiv: eco-synth
-	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_RTL_DIR=$(ECO_RTL_DIR) \
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL_DIR=$(ECO_RTL_DIR) EQUIV_RTL_DIR=$(ECO_RTL_DIR) \
 	    EQUIV_RUN=$(realpath $(BUILD))/equiv/eco_synth
 
 # ----------------------------------------------------------------------------
