@@ -173,6 +173,7 @@ own-checks-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_CLOCKS  := clk ring_clk
 HANDOFF_VIEWS    = nowra_ime.gds nowra_ime.lef nowra_ime_SS.lib nowra_ime_TT.lib nowra_ime_FF.lib \
+                   nowra_ime_shift_SS.lib nowra_ime_shift_TT.lib nowra_ime_shift_FF.lib \
                    nowra_ime.v nowra_ime.spef nowra_ime_func.sdc nowra_ime_shift.sdc \
                    clock_report.rpt port_timing.txt
 HANDOFF_INPUTS   = $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) \
@@ -180,7 +181,8 @@ HANDOFF_INPUTS   = $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_
                    scripts/handoff_lef.py scripts/handoff_table.py scripts/power_sources.py
 
 # $(call handoff_session,CORNERS,MODE,LOG): one session of flow/handoff.tcl. A
-# single corner writes that corner's timing view, SS and FF the mode's SDC.
+# single corner writes the mode's timing view at that corner, SS and FF the
+# mode's SDC.
 define handoff_session
 	@echo "handoff: $(2) at $(1)"
 	@BACKEND_BUILD=$(abspath $(BACKEND_DIR)) HANDOFF_CORNER='$(1)' HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
@@ -197,6 +199,9 @@ handoff-views: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS,func,SS)
 	$(call handoff_session,TT,func,TT)
 	$(call handoff_session,FF,func,FF)
+	$(call handoff_session,SS,shift,shift_SS)
+	$(call handoff_session,TT,shift,shift_TT)
+	$(call handoff_session,FF,shift,shift_FF)
 	$(call handoff_session,SS FF,func,func)
 	$(call handoff_session,SS FF,shift,shift)
 	python3 scripts/handoff_lef.py --abstract $(HANDOFF_DIR)/nowra_ime.abstract.lef --def $(FINAL_DEF) \

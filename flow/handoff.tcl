@@ -86,8 +86,9 @@ foreach command {set_driving_cell set_input_transition} {
 
 if {[llength $corners] == 1} {
     file delete $session_sdc
-    set view $out_dir/nowra_ime_$corners.lib
-    write_timing_model -library_name nowra_ime_$corners $view
+    set library [expr {$mode eq "func" ? "nowra_ime_$corners" : "nowra_ime_${mode}_$corners"}]
+    set view $out_dir/$library.lib
+    write_timing_model -library_name $library $view
 
     # write_timing_model derates the setup and hold checks and the minimum
     # period, but writes the clock-to-output, combinational and clock tree
@@ -164,7 +165,7 @@ if {[llength $corners] == 1} {
     puts "handoff: $tables delay tables of $view derated by [dict get $derates early] early\
           and [dict get $derates late] late"
 
-    if {$corners eq "TT"} {
+    if {$corners eq "TT" && $mode eq "func"} {
         write_abstract_lef -bloat_occupied_layers $out_dir/nowra_ime.abstract.lef
     }
 } else {

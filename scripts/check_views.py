@@ -3,10 +3,11 @@
 # check_views.py
 # Timing views against the block's own port timing
 # ============================================================================
-"""Usage: check_views.py --views HANDOFF_DIR --timing CHECK_DIR [--corner SS ...]
+"""Usage: check_views.py --views HANDOFF_DIR --timing CHECK_DIR [--mode shift] [--corner SS ...]
 
 CHECK_DIR holds the timing_SS.txt, timing_TT.txt and timing_FF.txt that
-scripts/check_views.tcl writes.
+scripts/check_views.tcl writes in func, and timing_shift_SS.txt and so on in
+shift, to be compared with nowra_ime_SS.lib or nowra_ime_shift_SS.lib.
 """
 
 import argparse
@@ -17,6 +18,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 TOLERANCE_SHARE = 0.01
 TOLERANCE_PS = 5.0
 
@@ -373,36 +375,67 @@ def show(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def reasons(items, option):
+    """{port: reason} of PORT=REASON items, a bus range such as res_data[127:115] taken bit by bit."""
+    found = {}
+    for item in items:
+        ports, _, reason = item.partition("=")
+        if not reason.strip():
+            raise Unreadable(f"{option} {ports} has no reason")
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", ports.strip())
+        if match:
+            name, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            names = [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+        else:
+            names = [ports.strip()]
+        for name in names:
+            if name in found:
+                raise Unreadable(f"{option} gives {name} twice")
+            found[name] = reason.strip()
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--views", required=True, help="folder with nowra_ime_SS.lib, _TT.lib and _FF.lib")
-    parser.add_argument("--timing", required=True, help="folder with timing_SS.txt, _TT.txt and _FF.txt")
+    parser.add_argument("--views", required=True,
+                        help="folder with nowra_ime_SS.lib, _TT.lib and _FF.lib, or nowra_ime_shift_SS.lib and so on")
+    parser.add_argument("--timing", required=True,
+                        help="folder with timing_SS.txt, _TT.txt and _FF.txt, or timing_shift_SS.txt and so on")
+    parser.add_argument("--mode", choices=MODES, default="func", help="the mode of the views and timing")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="corners to compare; all by default")
     parser.add_argument("--listed", action="append", default=[], metavar="PORT=REASON",
                         help="a port whose view is known to differ, with the reason; it must still differ")
+    parser.add_argument("--no-arc", action="append", default=[], metavar="PORT=REASON",
+                        help="a port or bus range known to have no arc in the view and the block, with the reason; "
+                             "every port without an arc must be given")
     args = parser.parse_args()
-    listed = {}
-    for item in args.listed:
-        port, _, reason = item.partition("=")
-        if not reason.strip():
-            print(f"check views: FAIL: listed port {port} has no reason")
-            return 1
-        listed[port] = reason.strip()
     corners = args.corner or list(CORNERS)
+    stem = "" if args.mode == "func" else f"{args.mode}_"
 
     runs = {}
     try:
+        listed = reasons(args.listed, "--listed")
+        without_arc = reasons(args.no_arc, "--no-arc")
+        both = sorted(set(listed) & set(without_arc))
+        if both:
+            raise Unreadable(f"{', '.join(both)} given both by --listed and by --no-arc")
         for corner in corners:
-            timing_path = Path(args.timing) / f"timing_{corner}.txt"
-            view_path = Path(args.views) / f"nowra_ime_{corner}.lib"
+            timing_path = Path(args.timing) / f"timing_{stem}{corner}.txt"
+            view_path = Path(args.views) / f"nowra_ime_{stem}{corner}.lib"
             for path in (timing_path, view_path):
                 if not path.is_file():
                     raise Unreadable(f"no {path}")
             header, block = read_timing(timing_path)
             if header["corner"] != corner:
                 raise Unreadable(f"{timing_path} holds corner {header['corner']}")
+            if Path(header["constraints"]).stem != args.mode:
+                raise Unreadable(f"{timing_path} was timed with {header['constraints']}, not in {args.mode}")
             view, unread = read_view(view_path, header["slew"], header["load"])
             runs[corner] = (header, block, view, unread, view_path)
+            for name in sorted(set(listed) | set(without_arc)):
+                if name not in block and name not in view:
+                    raise Unreadable(f"{name} is given a reason but is no port of the block or the view")
     except (OSError, Unreadable) as error:
         print(f"check views: FAIL: {error}")
         return 1
@@ -418,7 +451,7 @@ def main():
     print(f"Views:       {Path(args.views).resolve()}")
     print(f"Block:       {first['block']}, written {first['written']}")
     print(f"Parasitics:  {first['parasitics']}")
-    print(f"Constraints: {first['constraints']} (func), port budgets replaced by the ideal clock edge")
+    print(f"Constraints: {first['constraints']} ({args.mode}), port budgets replaced by the ideal clock edge")
     print(f"Conditions:  {first['slew']:g} ps on every input and clock, {first['load']:g} fF outside every output "
           f"(the view at the pin's own capacitance plus {first['load']:g} fF)")
     print(f"Agreement:   within {TOLERANCE_SHARE:.0%} or {TOLERANCE_PS:g} ps, the larger")
@@ -432,7 +465,8 @@ def main():
         for name in missing:
             side = "the view" if name in block else "the block"
             print(row.format(corner, name, "-", "-", "-", "-", "-", "MISSING", f"port not in {side}"))
-        counts = {"agree": 0, "differ": 0, "no arc": 0, "exception": 0, "listed": 0, "unlisted": 0}
+        counts = {"agree": 0, "differ": 0, "no arc": 0, "exception": 0, "listed": 0, "unlisted": 0,
+                  "unexplained": 0, "has arc": 0}
         for name in sorted(set(block) & set(view), key=port_order):
             direction, block_arcs = block[name]
             view_direction, view_arcs, same = view[name]
@@ -444,13 +478,27 @@ def main():
                 continue
             items = compare(view_arcs, block_arcs)
             if not items:
-                print(row.format(corner, name, direction[:3], "-", "-", "-", "-", "no arc", ""))
+                if name in without_arc:
+                    result, note = "no arc", "listed: " + without_arc[name]
+                elif name in listed:
+                    result, note = "AGREES", "listed: " + listed[name]
+                    counts["unlisted"] += 1
+                else:
+                    result, note = "NO ARC", "not listed as without an arc"
+                    counts["unexplained"] += 1
+                print(row.format(corner, name, direction[:3], "-", "-", "-", "-", result, note))
                 counts["no arc"] += 1
                 continue
             excess, label, view_value, block_value, note = items[0]
             differ = excess > 0
             diff = "-" if None in (view_value, block_value) else f"{view_value - block_value:+.1f}"
             note = "; ".join(text for text in (note, shared) if text)
+            if name in without_arc:
+                note = "; ".join(text for text in (note, "listed without an arc: " + without_arc[name]) if text)
+                counts["has arc"] += 1
+                print(row.format(corner, name, direction[:3], label, show(view_value), show(block_value), diff,
+                                 "HAS ARC", note))
+                continue
             if name in listed:
                 result = "LISTED" if differ else "AGREES"
                 note = "; ".join(text for text in (note, "listed: " + listed[name]) if text)
@@ -471,6 +519,7 @@ def main():
     print("The views' combinational arcs from the resets and the clock pins' arcs are not compared.")
     print()
     print("Listed ports differ as known and are not counted as faults; a listed port that agrees is one.")
+    print("A port without an arc must be listed as such with its reason, and a port so listed must have none.")
     print()
     print("Corner  Ports  Agree  Differ  Exception  Listed  No arc  Missing  Arcs not compared")
     for corner, total, counts, missing, unread in summary:
@@ -480,11 +529,14 @@ def main():
     differ = sum(counts["differ"] for _, _, counts, _, _ in summary)
     missing = sum(count for _, _, _, count, _ in summary)
     unlisted = sum(counts["unlisted"] for _, _, counts, _, _ in summary)
-    if differ or missing or unlisted:
-        print(f"check views: FAIL: {differ} ports differ, {missing} are missing and {unlisted} listed ones agree, "
-              f"counted at each of {', '.join(runs)}")
+    unexplained = sum(counts["unexplained"] for _, _, counts, _, _ in summary)
+    has_arc = sum(counts["has arc"] for _, _, counts, _, _ in summary)
+    if differ or missing or unlisted or unexplained or has_arc:
+        print(f"check views: FAIL: {differ} ports differ, {missing} are missing, {unlisted} listed ones agree, "
+              f"{unexplained} have no arc unlisted and {has_arc} listed without an arc have one, "
+              f"counted at each of {', '.join(runs)} in {args.mode}")
         return 1
-    print(f"check views: PASS at {', '.join(runs)}")
+    print(f"check views: PASS at {', '.join(runs)} in {args.mode}")
     return 0
 
 

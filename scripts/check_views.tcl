@@ -4,9 +4,10 @@
 # ============================================================================
 
 # Run by the place-and-route tool with BACKEND_BUILD (8_final.odb and
-# nowra_ime.spef), CHECK_CORNER (SS, TT or FF), CHECK_SLEW (ps), CHECK_LOAD
-# (fF) and CHECK_TIMING (the file to write) set. scripts/check_views.py reads
-# the file against the corner's timing view.
+# nowra_ime.spef), FLOW_SDC (the mode's constraints), CHECK_CORNER (SS, TT or
+# FF), CHECK_SLEW (ps), CHECK_LOAD (fF) and CHECK_TIMING (the file to write)
+# set. scripts/check_views.py reads the file against the timing view of that
+# mode and corner.
 
 source [file dirname [info script]]/../flow/settings.tcl
 
@@ -131,4 +132,4 @@ foreach port [all_outputs] {
 puts $stream "end"
 close $stream
 file rename -force $::env(CHECK_TIMING).new $::env(CHECK_TIMING)
-puts "check views: $corner port timing in $::env(CHECK_TIMING)"
+puts "check views: $corner port timing of [file tail $sdc_file] in $::env(CHECK_TIMING)"
