@@ -20,7 +20,9 @@ grid uses M8 and M9 (the specification, section 11).
 
 Release 1.1 adds a bias against field mode in ``CONTROL`` bits 7 to 1. It is
 made as an ECO on the routed layout of release 1.0 and keeps its ports, pin
-shapes and order and its outline (the specification, section 14).
+shapes and order and its outline (the specification, section 14). Release 1.2
+adds the read-only ``REVISION`` register at address 3 and spare cells, as an
+ECO on the routed layout of release 1.1 in the same way.
 
 Every instance sits between the stages listed below.
 
@@ -210,6 +212,15 @@ does not store. Software written to release 1.0 may write ones into these
 bits. Release 1.0 ignores them, but release 1.1 takes them as a bias against
 field mode and returns them on a read, so such software must write bits 7 to
 1 as zero to keep the results of release 1.0.
+
+Software can tell the releases apart by reading register 3 of a node. Release
+1.2 returns ``REVISION`` there (0x12, major 1 in bits 7 to 4 and minor 2 in
+bits 3 to 0), while releases 1.0 and 1.1 return zero. A write to register 3 is
+ignored in every release, and its reply carries the same value as a read. A
+later fix made in metal alone also changes ``REVISION``, by moving the
+connection of a bit to the other tie cell of its pair (the specification,
+section 14.3), so software that depends on a fix should compare the value
+rather than test it for zero.
 
 The ring ports of each instance lie on its south edge, ``ring_in_`` west of
 ``clk`` and ``ring_out_`` east of it. Between two instances the path from one

@@ -318,6 +318,9 @@ Module                 Register                  Clock         Bits   Content
 ``ime_mode_decide``    ``field_bias``            ``clk``       7      bias of the ending reference
 =====================  ========================  ============  =====  ==========================================
 
+Release 1.2 adds ``ime_revision`` inside ``ime_ring_node``. It wraps the 16
+tie cells of ``REVISION`` (section 14.3) and holds no register.
+
 6.2 Window store sets
 ---------------------
 
@@ -459,14 +462,14 @@ of a search are counted from its first read.
 
 The registers below sit in the ring node and are reached by ring packets.
 
-=======  ===========  ======  =======  ===============================================
-Address  Name         Access  Default  Content
-=======  ===========  ======  =======  ===============================================
-0        ``WEIGHT``   RW      4        vector-cost weight, 8 bits
-1        ``CONTROL``  RW      1        enable and ``FIELD_BIAS``
-2        ``STATUS``   RO      0        completed references, modulo 256
-3        reserved     RO      0        reads as zero
-=======  ===========  ======  =======  ===============================================
+=======  ============  ======  =======  ===============================================
+Address  Name          Access  Default  Content
+=======  ============  ======  =======  ===============================================
+0        ``WEIGHT``    RW      4        vector-cost weight, 8 bits
+1        ``CONTROL``   RW      1        enable and ``FIELD_BIAS``
+2        ``STATUS``    RO      0        completed references, modulo 256
+3        ``REVISION``  RO      0x12     release number, fixed in the layout
+=======  ============  ======  =======  ===============================================
 
 The fields of ``CONTROL`` are given below.
 
@@ -489,6 +492,20 @@ value if the core copied the held word before that start (section 7.3).
 Release 1.0 is the same RTL without the release 1.1 change (section 14). It
 does not store ``CONTROL`` bits 7 to 1, which read as zero, and a write
 returns them as zero.
+
+The fields of ``REVISION`` are given below.
+
+=====  =======  ======  =====  ==========================================
+Bits   Field    Access  Value  Content
+=====  =======  ======  =====  ==========================================
+7:4    major    RO      1      major release number
+3:0    minor    RO      2      minor release number
+=====  =======  ======  =====  ==========================================
+
+``REVISION`` holds no state. Its bits come from tie cells (section 14.3), so a
+write to it is ignored and its reply carries ``REVISION``, and neither reset
+affects it. Releases 1.0 and 1.1 have no ``REVISION`` and read zero at address
+3, so software can tell them from release 1.2 and later.
 
 7.2 Packets
 -----------
@@ -956,9 +973,16 @@ Size                        about 50,000 standard cells planned, ``COLUMNS``    
 
 Release 1.0 is built from the RTL as it stands. Release 1.1 adds the field
 bias of section 4.4 and is made as a functional ECO on the routed database of
-release 1.0. Its RTL is a patch applied by make to a copy, so the RTL and flow
-of release 1.0 stay unchanged and its database still rebuilds from the same
-checkout. The two releases differ as given below.
+release 1.0. Release 1.2 adds the ``REVISION`` register and spare cells, and is
+made in the same way on the routed database of release 1.1. The RTL of each
+ECO is a patch applied by make to a copy, after those of the releases before
+it, so the RTL and flow of the earlier releases stay unchanged and their
+databases still rebuild from the same checkout.
+
+14.1 Release 1.1
+----------------
+
+Releases 1.0 and 1.1 differ as given below.
 
 =====================  ==========================================  ==========================================
 Item                   Release 1.0                                 Release 1.1
@@ -1015,3 +1039,70 @@ New flops              Each joins an ungated leaf buffer of its clock, a few to 
 Size                   Cells added and removed together at most 1% of the placed logic cells,
                        fill, decaps and taps not counted. No logic cell of release 1.0 is moved.
 =====================  ===========================================================================
+
+14.2 Release 1.2
+----------------
+
+Releases 1.1 and 1.2 differ as given below.
+
+=====================  ==========================================  ==========================================
+Item                   Release 1.1                                 Release 1.2
+=====================  ==========================================  ==========================================
+Register 3             reserved, reads zero                        ``REVISION``, RO, reads 0x12 (section 7.1)
+
+Write to register 3    ignored, the reply carries zero             ignored, the reply carries ``REVISION``
+
+Ring reset             register 3 reads zero                       no effect on ``REVISION``
+
+Tie cells of           none                                        8 pairs in ``ime_revision``
+``REVISION``                                                       (section 14.3)
+
+Spare cells            none                                        groups of 13 cells (section 14.4)
+=====================  ==========================================  ==========================================
+
+14.3 Revision tie cells
+-----------------------
+
+Each bit ``i`` of ``REVISION`` has its own pair of kit tie cells in
+``ime_revision``, named ``u_tie_hi_i`` (``TIEHIx1_ASAP7_75t_L``, output ``H``)
+and ``u_tie_lo_i`` (``TIELOx1_ASAP7_75t_L``, output ``L``), which flatten to
+``u_ring_node.u_revision.u_tie_hi_i`` and ``u_ring_node.u_revision.u_tie_lo_i``.
+The read path takes the bit from one cell of the pair, the tie-high cell where
+the bit of 0x12 is 1 (bits 1 and 4) and the tie-low cell otherwise. The other
+cell drives nothing. The two cells of a pair are placed side by side.
+
+The cells are instanced rather than written as constants, so that synthesis
+keeps all 16 by name, the unloaded ones too, and the read path reads each tie
+net as a signal. No tie cell of ``REVISION`` drives any other constant, and no
+other tie cell drives the read path. A later fix made in metal alone changes
+a bit of ``REVISION`` by moving the read path's connection to the other cell
+of its pair, so the base layers stay the same and the fix can be seen from
+software.
+
+14.4 Spare cells
+----------------
+
+Spare cells are placed in groups, for fixes made in metal alone. A group
+contains the 13 cells below, all LVT (``_ASAP7_75t_L``). ``NN`` is the group's
+number, for example ``spare_g07_nand2_0``.
+
+===========  =====  ============================================
+Cell         Count  Names
+===========  =====  ============================================
+``NAND2x1``  2      ``spare_gNN_nand2_0``, ``spare_gNN_nand2_1``
+``NOR2x1``   2      ``spare_gNN_nor2_0``, ``spare_gNN_nor2_1``
+``AOI22x1``  1      ``spare_gNN_aoi22``
+``OAI22x1``  1      ``spare_gNN_oai22``
+``XOR2x1``   1      ``spare_gNN_xor2``
+``INVx2``    2      ``spare_gNN_inv_0``, ``spare_gNN_inv_1``
+``BUFx4``    1      ``spare_gNN_buf``
+``SDFHx1``   1      ``spare_gNN_flop``
+``TIELOx1``  1      ``spare_gNN_tie``
+===========  =====  ============================================
+
+Every input of a group, the flop's clock, data, scan data and scan enable
+included, is tied to the group's net ``spare_gNN_tie_lo``, which its
+``TIELOx1`` drives, by wires inside the group on M1 and M2. No output is
+connected. The spare flop is no sink of the clock tree, so a fix that uses it
+connects its clock by metal to the nearest ungated leaf net of its clock, and
+its scan pins into a chain of that clock.
