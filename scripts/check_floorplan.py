@@ -9,6 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
+SPARE_PATTERN = r'^spare_g\d+_'
 
 # ----------------------------------------------------------------------------
 # Readers
@@ -415,13 +416,17 @@ def check_chains(checks, layout, masters, settings):
             problems.append('%s holds %d flops' % (start, len(chain)))
         if chain and first_stage and re.search(first_stage, chain[-1]):
             problems.append('%s ends on synchronizer first stage %s' % (start, chain[-1]))
+    # Spare flops are tied off and join no chain until a fix uses them
     scan_flops = {name for name, c in components.items() if c['master'].startswith('SDF')}
-    missing = scan_flops - stitched
+    spares = {name for name in scan_flops - stitched if re.match(SPARE_PATTERN, name)}
+    missing = scan_flops - stitched - spares
     if missing:
         problems.append('%d scan flops in no chain, such as %s' % (len(missing), sorted(missing)[0]))
-    checks.expect('scan chains', not problems,
-                  '%d chains of %d to %d flops, %d scan flops' % (len(ports), min(lengths), max(lengths), len(scan_flops))
-                  if not problems else '; '.join(problems[:5]))
+    detail = '%d chains of %d to %d flops, %d scan flops' % (
+        len(ports), min(lengths), max(lengths), len(scan_flops - spares))
+    if spares:
+        detail += ', and %d spare flops (%s) in no chain' % (len(spares), SPARE_PATTERN)
+    checks.expect('scan chains', not problems, detail if not problems else '; '.join(problems[:5]))
 
 
 def check_layers(checks, layout, settings):

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from collections import Counter
 
@@ -12,6 +13,7 @@ from layout_cells import LayoutError, classify, read_components, read_masters
 
 LIMIT_PCT = 25.0
 FLAVOURS = {'_ASAP7_75t_SL': 'SLVT', '_ASAP7_75t_L': 'LVT', '_ASAP7_75t_R': 'RVT'}
+SPARE_PATTERN = r'^spare_g\d+_'
 
 
 def flavour(master):
@@ -33,7 +35,11 @@ def main():
         print(f'SLVT share: FAIL: cannot run: {error}')
         return 1
 
-    logic = [cell for cell in cells if cell[3] == 'logic']
+    # Spare cells stand apart from the design's cells
+    spares = [cell for cell in cells if cell[3] == 'logic' and re.match(SPARE_PATTERN, cell[0])]
+    logic = [cell for cell in cells if cell[3] == 'logic' and not re.match(SPARE_PATTERN, cell[0])]
+    if spares:
+        print(f'SLVT share: {len(spares)} spare cells ({SPARE_PATTERN}) not counted')
     unknown = [cell for cell in logic if flavour(cell[1]) is None]
     if not logic or unknown:
         print(f'SLVT share: FAIL: {len(logic)} logic cells, {len(unknown)} of no known flavour'

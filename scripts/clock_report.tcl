@@ -7,6 +7,7 @@
 # CLOCK_WORK (scratch folder) and CLOCK_REPORT (report file) set. The layout
 # is extracted with the platform's rules, unless CLOCK_SPEF names parasitics
 # to read, or CLOCK_ESTIMATE=1 times a placed DEF on estimated wires.
+# CLOCK_SINKS names a file to take every sink's arrival at both corners.
 
 set script_dir [file dirname [info script]]
 source $script_dir/../flow/settings.tcl
@@ -67,11 +68,11 @@ if {$estimate} {
 # The rising arrival at a pin, midway between its early and late values. The
 # report is captured at the global level, since inside a procedure the capture
 # comes back empty in openroad.
-proc arrival {pin corner} {
+proc arrival {pin corner {clock clk}} {
     uplevel #0 [list with_output_to_variable ::arrival_text [list report_arrival -scene $corner -digits 3 $pin]]
     set text $::arrival_text
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        fail "no rising arrival of clk at $pin ($corner): [string range $text 0 200]"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        fail "no rising arrival of $clock at $pin ($corner): [string range $text 0 200]"
     }
     expr {($early + $late) / 2.0}
 }
@@ -114,6 +115,14 @@ foreach {kind pins} [list registers $flop_pins "SRAM clock pins" $sram_pins "por
 }
 if {[llength $sram_pins] != 18} { fail "found [llength $sram_pins] SRAM clock pins, expected 18" }
 
+# Spare flops have their clock pin tied low, so they are no sinks. One that a
+# fix has joined to clk counts with the registers.
+set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_g*]
+set spare_sinks 0
+foreach cell $spare_flops {
+    if {[lsearch -exact $flop_pins [get_full_name $cell]/CLK] >= 0} { incr spare_sinks }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -127,6 +136,9 @@ lappend lines "Parasitics  $parasitics"
 lappend lines "Constraints $sdc_file"
 lappend lines "Arrivals    midway between early and late, in ps from the clk port"
 lappend lines "Slews       the worst late rise or fall at the class's clock pins, in ps"
+if {[llength $spare_flops]} {
+    lappend lines [format "Spares      %d spare flops (spare_g*), %d of them on clk" [llength $spare_flops] $spare_sinks]
+}
 lappend lines ""
 lappend lines [format "%-6s %-16s %6s %9s %9s %9s %9s %9s" Corner "Sink class" Pins Least Mean Insertion Skew Slew]
 
@@ -135,6 +147,7 @@ foreach corner {slow fast} {
     foreach {kind pins} [list registers $flop_pins "SRAM clock pins" $sram_pins "port registers" $port_pins] {
         set times [lmap pin $pins { arrival $pin $corner }]
         dict set values $kind $times
+        dict set arrivals $corner $kind $times
         set least [tcl::mathfunc::min {*}$times]
         set most [tcl::mathfunc::max {*}$times]
         set worst_slew [tcl::mathfunc::max {*}[lmap pin $pins { slew $pin $corner }]]
@@ -195,4 +208,28 @@ set stream [open $::env(CLOCK_REPORT) w]
 puts $stream [join $lines "\n"]
 close $stream
 puts [join $lines "\n"]
+
+# ----------------------------------------------------------------------------
+# Sink arrivals
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_SINKS)]} {
+    set ring_pins [lmap pin [all_registers -clock ring_clk -edge_triggered -clock_pins] { get_full_name $pin }]
+    if {![llength $ring_pins]} { fail "no registers on ring_clk" }
+    foreach corner {slow fast} {
+        dict set arrivals $corner ring_clk [lmap pin $ring_pins { arrival $pin $corner ring_clk }]
+    }
+    set stream [open $::env(CLOCK_SINKS) w]
+    puts $stream "# Clock sink arrivals of $::env(CLOCK_DEF), parasitics $parasitics"
+    puts $stream "# clock class pin slow_ps fast_ps"
+    foreach {clock kind pins} [list clk registers $flop_pins clk "SRAM clock pins" $sram_pins \
+                                   ring_clk ring_clk $ring_pins] {
+        foreach pin $pins slow [dict get $arrivals slow $kind] fast [dict get $arrivals fast $kind] {
+            set class [expr {$kind eq "SRAM clock pins" ? "sram" : "flop"}]
+            puts $stream [format "%s %s %s %.3f %.3f" $clock $class $pin $slow $fast]
+        }
+    }
+    close $stream
+    puts "clock report: [expr {[llength $flop_pins] + [llength $sram_pins] + [llength $ring_pins]}] sink arrivals in $::env(CLOCK_SINKS)"
+}
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -14,6 +14,7 @@ from pathlib import Path
 
 CHAINS = [(f'scan_in[{i}]', f'scan_out[{i}]') for i in range(16)] + [('scan_ring_in', 'scan_ring_out')]
 MAX_FLOPS = 800
+SPARE_PATTERN = r'^spare_g\d+_'
 PAD_CYCLES = 48
 
 # Liberty leaves the integrated clock gate without a function. The latch is
@@ -127,10 +128,13 @@ def trace_chains(ports, aliases, instances):
             if net is None:
                 raise NetlistError(f'{start}: {name} drives nothing')
         chains.append((start, end, len(flops), inverted, flops))
+    # Spare flops are tied off and join no chain until a fix uses them
     scan_flops = {name for name, (master, _) in instances.items() if master.startswith('SDF')}
-    if scan_flops - seen:
-        raise NetlistError(f'{len(scan_flops - seen)} scan flops lie in no chain, such as {sorted(scan_flops - seen)[0]}')
-    return chains
+    spares = {name for name in scan_flops - seen if re.match(SPARE_PATTERN, name)}
+    if scan_flops - seen - spares:
+        unchained = sorted(scan_flops - seen - spares)
+        raise NetlistError(f'{len(unchained)} scan flops lie in no chain, such as {unchained[0]}')
+    return chains, spares
 
 
 def cut_link(source, target, chain_index, flop_index, chains):
@@ -249,11 +253,13 @@ def main():
 
     try:
         ports, aliases, instances = read_netlist(args.netlist, args.top)
-        chains = trace_chains(ports, aliases, instances)
+        chains, spares = trace_chains(ports, aliases, instances)
         for start, end, length, inverted, _ in chains:
             print(f'scan sim: {start} -> {end}: {length} flops, {"inverted" if inverted else "same polarity"}')
             if not 0 < length <= MAX_FLOPS:
                 fail(f'{start} holds {length} flops, not 1 to {MAX_FLOPS}')
+        if spares:
+            print(f'scan sim: {len(spares)} spare flops ({SPARE_PATTERN}) in no chain')
         simulated = args.netlist
         if args.cut:
             chain_index, flop_index = (int(part) for part in args.cut.split(':'))
