@@ -25,13 +25,18 @@ include flow/handoff.mk
 # Release 1.1 ECO
 include eco/eco.mk
 
-.PHONY: all test ci signoff signoff-function eco-function equiv-placed early clean
+# Release 1.2 revision register and spare cells
+include eco/spares.mk
+include eco/spares_layout.mk
+include eco/spares_checks.mk
+
+.PHONY: all test ci signoff signoff-function eco-function spares-ci equiv-placed early clean
 all: place
 
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function eco-function flow-ci equiv-placed early check-floorplan
+ci: model-check signoff-function eco-function spares-ci flow-ci equiv-placed early check-floorplan
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
@@ -41,27 +46,38 @@ eco-function: eco-sources
 	signoff run signoff/nowra_ime_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/eco_function
 
+# The function groups but mutants and coverage for release 1.2, for time
+spares-ci: spares-sources
+	signoff run signoff/nowra_ime_spares.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(BUILD)/signoff/spares_ci
+
 equiv-placed: flow-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the committed files: both layouts (release 1.0 and its
-# ECO, release 1.1) to GDS, the ECO's hand-off views, the project's own checks
-# on both and the sign-off command on both configurations, reporting every
-# failure. The two sign-off runs go one after the other, for memory.
-signoff: backend eco-timing handoff
+# Whole sign-off from the committed files: the three layouts (release 1.0, its
+# ECO release 1.1, and release 1.2 on top of that) to GDS, the hand-off views
+# of release 1.2, the project's own checks on each and the sign-off command on
+# each configuration, reporting every failure. The sign-off runs go one after
+# the other, for memory.
+signoff: backend eco-timing spares-timing handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	signoff run signoff/nowra_ime.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory -k eco-own-checks || failed="$$failed eco-own-checks"; \
-	$(MAKE) --no-print-directory eco-handoff-check || failed="$$failed eco-handoff-check"; \
 	$(MAKE) --no-print-directory eco-frozen-check || failed="$$failed eco-frozen-check"; \
 	$(MAKE) --no-print-directory eco-xcheck || failed="$$failed eco-xcheck"; \
 	signoff run signoff/nowra_ime_eco.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_eco \
 	    || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory -k spares-own-checks || failed="$$failed spares-own-checks"; \
+	$(MAKE) --no-print-directory spares-handoff-check || failed="$$failed spares-handoff-check"; \
+	$(MAKE) --no-print-directory spares-frozen-check || failed="$$failed spares-frozen-check"; \
+	$(MAKE) --no-print-directory spares-xcheck || failed="$$failed spares-xcheck"; \
+	signoff run signoff/nowra_ime_spares.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_spares \
+	    || failed="$$failed signoff-spares"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 

@@ -1057,7 +1057,7 @@ Ring reset             register 3 reads zero                       no effect on 
 Tie cells of           none                                        8 pairs in ``ime_revision``
 ``REVISION``                                                       (section 14.3)
 
-Spare cells            none                                        groups of 13 cells (section 14.4)
+Spare cells            none                                        groups of 12 cells (section 14.4)
 =====================  ==========================================  ==========================================
 
 14.3 Revision tie cells
@@ -1083,7 +1083,7 @@ software.
 ----------------
 
 Spare cells are placed in groups, for fixes made in metal alone. A group
-contains the 13 cells below, all LVT (``_ASAP7_75t_L``). ``NN`` is the group's
+contains the 12 cells below, 1.44 um2 in all, all LVT (``_ASAP7_75t_L``). ``NN`` is the group's
 number, for example ``spare_g07_nand2_0``.
 
 ===========  =====  ============================================

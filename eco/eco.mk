@@ -182,10 +182,7 @@ eco-hold-area:
 	python3 scripts/check_hold_area.py $(ECO_FINAL_DEF) $(CHECK_LEFS) \
 	    --log $(BACKEND_LOGS)/cts.log --log $(BACKEND_LOGS)/route.log --log $(ECO_LAYOUT)/logs/eco_route.log
 
-# The hand-off views are those of the ECO layout
-.PHONY: handoff
-handoff: eco-handoff
-
+# The views of this layout; make handoff writes those of release 1.2
 eco-handoff: eco-layout eco-clock-report
 	$(MAKE) --no-print-directory handoff-views $(ECO_BACKEND) $(ECO_HELD) $(ECO_BUILT)
 

@@ -52,6 +52,18 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     incr held_nets
 }
+
+# Nets that an earlier stage names are held although the patch touched them
+if {[file exists $eco_reports/held_nets.txt]} {
+    set stream [open $eco_reports/held_nets.txt]
+    foreach name [split [string trim [read $stream]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { flow_error "held net $name is not in the layout" }
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+    close $stream
+}
 puts "eco route: $held_cells start cells and $held_nets start nets held"
 
 # ----------------------------------------------------------------------------
@@ -92,7 +104,7 @@ foreach channel [sram_channels] {
 }
 set lifted [lift_fill]
 set held [lock_start $new_insts]
-pad_cells $added
+if {[llength $added]} { pad_cells $added }
 detailed_placement
 unlock_start $held
 foreach blockage $channels { odb::dbBlockage_destroy $blockage }

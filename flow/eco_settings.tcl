@@ -200,12 +200,45 @@ proc push_clear {x y channels} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+# Every net of the clock trees, traced from the clock ports through buffers,
+# inverters and clock gates, since the tree builder's nets are not all typed
+# as clock nets
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set todo {}
+    foreach port {clk ring_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend todo [$bterm getNet] }
+    }
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^(BUF|INV|ICG|CKINV|HB)} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
 # Wires over new cells
 # ----------------------------------------------------------------------------
 
 # A new cell stands where a filler stood, often under wires of other nets on
 # the lowest layers, which shut its pins in. Every net with a wire or via on
-# those layers over a new cell loses its wires and is routed again.
+# those layers over a new cell loses its wires and is routed again, clock nets
+# too unless ECO_KEEP_CLOCK_WIRES is set.
 proc clear_wires_over {insts layers margin} {
     set block [ord::get_db_block]
     set bucket 10000
@@ -225,8 +258,10 @@ proc clear_wires_over {insts layers margin} {
     set cleared {}
     set shape [odb::dbShape]
     set iterator [odb::dbWireShapeItr]
+    set kept {}
+    if {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)} { set kept [clock_nets] }
     foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+        if {[$net isSpecial] || [dict exists $kept [$net getName]]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set candidates {}

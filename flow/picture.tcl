@@ -25,6 +25,11 @@ proc draw_picture {} {
         foreach layer {V1 V2 V3 V4 V5 V6 V7 V8 M4 M5 M6 M7 Pad} {
             gui::set_display_controls "Layers/$layer" visible false
         }
+        if {[info exists ::env(FLOW_PICTURE_HIDE)]} {
+            foreach layer $::env(FLOW_PICTURE_HIDE) {
+                gui::set_display_controls "Layers/$layer" visible false
+            }
+        }
         foreach inst [[ord::get_db_block] getInsts] {
             if {[regexp $::env(FLOW_PICTURE_WIRES) [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
         }

@@ -268,6 +268,12 @@ def main():
     parser.add_argument('--changed', action='append', default=[],
                         help='pattern of registers whose next state the change reaches, '
                              'whatever the simulation shows')
+    parser.add_argument('--prefix', default='eco',
+                        help='start of the names of new cells and nets, apart from those of earlier ECOs')
+    parser.add_argument('--no-port-cuts', action='store_true',
+                        help='never cut at an output port net, which must drive its port alone')
+    parser.add_argument('--ties', help='pattern of instanced tie cells that the layout stage places by '
+                                       'name: their outputs and every net they reach are never cut')
     parser.add_argument('--ignore-output', action='append', default=[],
                         help='pattern of outputs that the synthesized netlist leaves out, such as scan outputs')
     args = parser.parse_args()
@@ -309,8 +315,18 @@ def main():
     # Nets that a new register reaches are never cut, since a difference
     # that needs a rare state of the new registers can hide from the
     # simulation.
+    # The same holds for the outputs of instanced tie cells, whose constant
+    # would otherwise match a folded constant of the routed netlist.
+    ties = {name: (master, pins) for name, (master, pins) in new.cells.items()
+            if args.ties and re.fullmatch(args.ties, name)}
+    tie_nets = {}
+    for name, (master, pins) in ties.items():
+        for pin, net in pins.items():
+            if pin_kind(library[master], pin) == 'output':
+                tie_nets[net] = name
     tainted = set()
     todo = [pins['QN'] for name, (master, pins) in new.cells.items() if name in added and 'QN' in pins]
+    todo += list(tie_nets)
     while todo:
         net = todo.pop()
         if net in tainted:
@@ -344,8 +360,9 @@ def main():
         locations[match.group(1).replace('\\', '')] = (int(match.group(3)), int(match.group(4)))
 
     by_value = defaultdict(list)
+    port_nets = set(old.outputs) if args.no_port_cuts else set()
     for net, value in old_values.items():
-        if net in old_drivers:
+        if net in old_drivers and net not in port_nets:
             by_value[value].append(net)
 
     def anchor_of(register):
@@ -383,6 +400,9 @@ def main():
                 continue
             name, pin = new_drivers[net]
             master, pins = new.cells[name]
+            if name in ties:
+                cuts[net] = None
+                continue
             if is_register(master):
                 if name not in added:
                     raise SystemExit('eco cones: register %s feeds the cone but matches no net' % name)
@@ -403,12 +423,12 @@ def main():
             return {'constant': int(net[-1])}
         if net in cuts and cuts[net] is not None:
             return {'old': cuts[net]}
-        return {'new': 'eco_' + re.sub(r'[^\w]', '_', net)}
+        return {'new': args.prefix + '_' + re.sub(r'[^\w]', '_', net)}
 
     cells = []
     for name in sorted(cone_cells):
         master, pins = new.cells[name]
-        cells.append({'name': 'eco' + name if name.startswith('_') else 'eco_' + name,
+        cells.append({'name': args.prefix + name if name.startswith('_') else args.prefix + '_' + name,
                       'master': master,
                       'pins': {pin: reference(net) for pin, net in pins.items()}})
     flops = []
@@ -418,6 +438,15 @@ def main():
                       'pins': {pin: reference(net) for pin, net in pins.items() if pin != 'CLK'},
                       'clock': pins.get('CLK')})
     rewires = [{'inst': name, 'pin': 'D', 'net': reference(register_d(new, name))} for name in changed]
+    tie_cells = []
+    for name in sorted(ties):
+        master, pins = ties[name]
+        for pin, (direction, _) in library[master].items():
+            if direction != 'output':
+                continue
+            net = pins.get(pin)
+            tie_cells.append({'name': name, 'master': master, 'pin': pin,
+                              'net': reference(net)['new'] if net in cuts else ''})
 
     patch = {
         'old_netlist': args.old, 'new_netlist': args.new, 'patterns': WIDTH, 'seed': args.seed,
@@ -426,6 +455,8 @@ def main():
         'cuts': {net: cut for net, cut in sorted(cuts.items()) if cut is not None},
         'cells': cells, 'flops': flops, 'rewires': rewires,
     }
+    if args.ties:
+        patch['ties'] = tie_cells
     with open(args.out, 'w') as handle:
         json.dump(patch, handle, indent=1)
     if args.tcl:
@@ -435,6 +466,8 @@ def main():
 
     print('eco cones: %d registers changed, %d added, %d missing' % (len(changed), len(added), len(missing)))
     print('eco cones: %d cone cells, %d cut nets' % (len(cells), len([c for c in cuts.values() if c])))
+    if args.ties:
+        print('eco cones: %d tie cells, %d of them in a cone' % (len(tie_cells), len([t for t in tie_cells if t['net']])))
     for name in changed:
         print('eco cones: changed %s' % name)
     problems = []
