@@ -74,7 +74,7 @@ $(eval $(call spares_stage,eco_route,$(SPARES_LAYOUT)/eco_1_place.odb,$(SPARES_L
 # as fixed shapes, and only the new and cleared nets' wires come back, so that
 # no other net is patched or moved.
 $(eval $(call spares_stage,spares_hold,$(SPARES_LAYOUT)/eco_2_groute.odb,$(SPARES_LAYOUT)/eco_2_groute.odb))
-$(eval $(call spares_stage,spares_scratch,$(SPARES_LAYOUT)/eco_2_groute.def,$(SPARES_LAYOUT)/eco_2_groute.def))
+$(eval $(call spares_stage,spares_scratch,$(SPARES_LAYOUT)/eco_2_groute.def flow/spares_settings.tcl,$(SPARES_LAYOUT)/eco_2_groute.def))
 
 $(SPARES_LAYOUT)/spares_0_place.odb: $(SPARES_LAYOUT)/spares_place.done
 $(SPARES_LAYOUT)/eco_1_place.odb: $(SPARES_LAYOUT)/eco_place.done

@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/eco_settings.tcl
+source [file dirname [info script]]/spares_settings.tcl
 
 set_thread_count $threads
 read_lef $tech_lef
@@ -17,36 +18,8 @@ set block [ord::get_db_block]
 # Held wires
 # ----------------------------------------------------------------------------
 
-# Each routed net becomes special, its segments and vias special shapes of
-# the same geometry, so that the router can neither move nor patch it. A via
-# is placed at the centre of its box, which holds for the kit's tech vias.
-set held 0
-set held_nets {}
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    lappend held_nets $net
-    incr held
-}
-puts "spares scratch: $held routed nets held as special wires"
+set held_nets [hold_routed_nets $block]
+puts "spares scratch: [llength $held_nets] routed nets held as special wires"
 
 # ----------------------------------------------------------------------------
 # Route
@@ -73,9 +46,5 @@ set violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 puts "spares scratch: $violations violations left by the router"
 
-# Only the new wires are spliced back, so the held shapes are dropped before
-# the DEF is written
-foreach net $held_nets {
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-}
+drop_held_shapes $held_nets
 write_def $eco_dir/scratch_route.def
