@@ -174,15 +174,24 @@ spares-frozen-check:
 spares-signoff:
 	signoff run $(SPARES_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_spares
 
-# The whole routed layout: macros, cells and the signal wires on M1 to M3
-# under the grid, with the spare groups and revision pairs highlighted
+# The whole routed layout: macros, the density of placed cells and the
+# signal wires of every layer, with the spare cells and revision pairs marked
 SPARES_PICTURE := $(SPARES_LAYOUT)/reports/layout_spares.png
 
 .PHONY: spares-picture
 spares-picture: $(SPARES_PICTURE)
 
-$(eval $(call content_stamp,$(SPARES_LAYOUT)/reports/picture.sha256,$(SPARES_FINAL_DEF) flow/picture.tcl))
+$(eval $(call content_stamp,$(SPARES_LAYOUT)/reports/picture.sha256,$(SPARES_FINAL_DEF) scripts/layout_picture.py))
 $(SPARES_PICTURE): $(SPARES_LAYOUT)/reports/picture.sha256
-	FLOW_PICTURE_DEF=$(SPARES_FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_WIRES='^spare_g|u_revision' FLOW_PICTURE_HIDE='M1 M8 M9 V9' \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(SPARES_LAYOUT)/logs/picture.log 2>&1 \
-	    || { tail -20 $(SPARES_LAYOUT)/logs/picture.log; exit 1; }
+	python3 scripts/layout_picture.py --def $(SPARES_FINAL_DEF) $(addprefix --lef ,$(BACKEND_LEFS)) \
+	    --mark '^spare_g[0-9]+_flop$$' --mark 'u_revision\.u_tie_hi' --out $@
+
+# Overflow of a whole global route of the release 1.2 placement, as the route
+# stage of release 1.0 counts it; nothing is saved
+.PHONY: spares-congestion
+spares-congestion: $(SPARES_LAYOUT)/eco_2_groute.odb
+	ECO_BUILD=$(abspath $(SPARES_LAYOUT)) CONGESTION_ODB=$(abspath $(SPARES_LAYOUT))/eco_2_groute.odb \
+	    CONGESTION_REPORT=$(abspath $(SPARES_LAYOUT))/reports/spares_congestion.rpt \
+	    $(PNR) flow/eco_congestion.tcl > $(SPARES_LAYOUT)/logs/spares_congestion.log 2>&1 \
+	    || { tail -20 $(SPARES_LAYOUT)/logs/spares_congestion.log; exit 1; }
+	@grep -h '^eco congestion' $(SPARES_LAYOUT)/logs/spares_congestion.log
