@@ -12,7 +12,9 @@ and who were given only the requirements and the plan. They worked concrete
 cases through it and reported only the faults that they could show. The plan
 was then fixed. A later review of the plan added the cases DR-16 to DR-20.
 The release 1.1 change (specification, section 14) was reviewed in the same
-way against the released design, which gave the cases ECO-1 to ECO-5.
+way against the released design, which gave the cases ECO-1 to ECO-5, and the
+release 1.2 change (specification, sections 14.2 to 14.4) gave the cases SP-1
+to SP-5.
 
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
@@ -243,3 +245,63 @@ OUT-1         ports whose views agree with the block's  766 of 786 ports agree a
               own timing at SS, TT and FF, and the      largest difference 2.1 ps; the two resets     section 4
               largest difference                        differ as listed, 18 ports have no arc
 ============  ========================================  ============================================  ==============================
+
+The release 1.2 cases are given below with their fixes. Their runs are named
+as in the Release 1.2 ECO Record, and the bench runs are those of the copy of
+the testbench patched for release 1.2, which holds the expected revision as
+one parameter.
+
+=====  ====================================================  ========  ==================================================  ==================================
+ID     Failing case                                          Severity  Fix                                                 Covered by
+=====  ====================================================  ========  ==================================================  ==================================
+SP-1   A cone copy by simulated values sees each tie output  high      The ECO stage places the 16 tie cells by name in    the pair check of ``make
+       as a constant. Only reply bits 1 and 4 change at                pairs and joins the read path to them by script.    spares-checks`` on the final DEF,
+       address 3, so the other bits keep the folded logic              All 16 reply data registers take new cones, the     the register 3 reads of the
+       of release 1.1, a cut may land on an old constant               tie outputs and their fan-out are never cut, and    ``ring``, ``ring_reset`` and
+       net, and the unused cell of each pair drives                    synthesis keeps the cells by name.                  ``random`` runs on the ECO netlist
+       nothing. A later 0x12 to 0x13 fix would then need
+       new gates.
+
+SP-2   Spares count as added cells, so 40 groups alone       medium    The release 1.2 configuration has its own goals:    goals check of the release 1.2
+       break release 1.1's goal of 475 cells added and                 cells added at most 1,225, the change other than    configuration and the change count
+       removed.                                                        the 748 spare and tie cells at most 477, 1% of the  of ``make spares-checks``
+                                                                       placed logic cells, and cells moved 0.
+
+SP-3   Placing spares under wires clears and reroutes        medium    Sites with no other net's wire over or beside the   frozen check's ``nets_rerouted``
+       thousands of old nets after the last repair, clock              pins, clock nets never cleared, and the routing of  against its goal of 400, and the
+       leaves among them, where hold, skew and insertion               the new and cleared nets among held wires of every  clock arrival change at every sink
+       have little margin.                                             other net.                                          against release 1.1
+
+SP-4   A 30 um square grid reaches 33 to 35 um, and the      medium    A staggered grid, groups in both channels, and      reach check of ``make
+       channels get no spare although tied spares draw only            groups added until every logic cell lies within 30  spares-checks`` from every logic
+       leakage.                                                        um of a whole group's farthest cell.                cell, channels included
+
+SP-5   The bench expects register 3 as zero in the reply     low       One revision parameter, used in the reply model     ``ring``, ``ring_reset`` and
+       model and in three register checks, so patching only            and in every register 3 check.                      ``random`` runs, on the RTL and in
+       one fails either the random or the ring runs.                                                                       gate simulation
+=====  ====================================================  ========  ==================================================  ==================================
+
+The figures of the release 1.2 cases are given below, measured on the
+release 1.2 layout of run V3, which run V5 rebuilt byte for byte.
+
+============  ========================================  ============================================  ==============================
+Case          Check                                     Result                                        Record
+============  ========================================  ============================================  ==============================
+SP-1          pair check and register 3 reads           8 pairs side by side, the read path on the    Release 1.2 ECO Record,
+                                                        cells of 0x12; the bench's register 3 reads   sections 4 and 6
+                                                        pass on the RTL and the ECO netlist
+
+SP-2          goals of the release 1.2 configuration    800 added (808 in the records), 62 removed,   Release 1.2 ECO Record,
+                                                        0 moved; 76 and 62 other than spares, 0.29%   section 3
+
+SP-3          ``nets_rerouted`` and clock arrival       361 nets (9,129 in the first trial), no       Release 1.2 ECO Record,
+                                                        clock net; arrivals moved -0.14 to +0.74 ps   sections 2 and 5
+                                                        at SS
+
+SP-4          reach from every logic cell               29.65 um at most, 15.82 um on average, 61     Release 1.2 ECO Record,
+                                                        groups, 12 of them in the channels            section 4
+
+SP-5          ``ring``, ``ring_reset``, ``random``      12 of 12 runs pass on the RTL                 Release 1.2 ECO Record,
+                                                                                                      section 6
+============  ========================================  ============================================  ==============================
+

@@ -40,12 +40,12 @@ Next node or ring controller        ``ring_out_``                   south   ``ri
 2 Hand-off Views
 ================
 
-The views are those of release 1.1. ``make handoff`` builds them from the
-final layout of the ECO into ``build/eco/handoff/``, and they are never
+The views are those of release 1.2. ``make handoff`` builds them from the
+final layout of release 1.2 into ``build/spares/handoff/``, and they are never
 committed (``make handoff-views`` writes those of any layout, such as release
-1.0's). They are listed below. The figures in these notes are those of run E2,
-the whole sign-off of release 1.1 from a clean checkout, unless a section
-names run G6, whose layout release 1.0 rebuilds exactly.
+1.0's or 1.1's). They are listed below. The figures in these notes are those of
+run V5, the whole sign-off of release 1.2 from a clean checkout, unless a
+section names another run.
 
 =========================  ==================================================================
 File                       Content
@@ -55,6 +55,7 @@ File                       Content
 ``nowra_ime_SS.lib``       timing model at SS (0.63 V, 100 C)
 ``nowra_ime_TT.lib``       timing model at TT (0.70 V, 25 C)
 ``nowra_ime_FF.lib``       timing model at FF (0.77 V, 0 C)
+``nowra_ime_shift_*.lib``  timing models of ``shift`` at SS, TT and FF
 ``nowra_ime.v``            final netlist, without fill and tap cells
 ``nowra_ime.spef``         parasitics of the final layout
 ``nowra_ime_func.sdc``     constraints of ``func`` as the chip reads them
@@ -72,7 +73,8 @@ The views are read as follows.
   computed with the grid fed there and nowhere else. The straps between the
   bump columns have no pin, since no bump lands on them.
 * Each timing model is written in a session with its corner alone loaded, from
-  the ``func`` constraints without the port driving cell. The port load does
+  the constraints of its mode (``func``, or ``shift`` for the
+  ``nowra_ime_shift_*`` models) without the port driving cell. The port load does
   not enter a model, whose output arcs are tables over the load. Its arcs
   count from the block's ``clk`` or ``ring_clk`` pin and include the block's own
   clock tree and derates (5% on cells and wires, 10% on the SRAM), in the
@@ -122,14 +124,14 @@ the registers that launch or capture the ``seed_``, ``fill_``, ``cur_`` and
 same time, and the fetcher, the encoder, the seed source and the front end
 must build their own trees to the same nominal at their port registers, so
 that a hand-off between the stages carries no skew budget. The nominal and
-the figures of the routed block of release 1.1 (run E2, from its clock
+the figures of the routed block of release 1.2 (run V5, from its clock
 report) are given below. Arrivals are in ps from the ``clk`` pin, midway
 between early and late.
 
 ==========================================  ===========  ===========  ================  ================
-Quantity                                    Nominal, SS  Nominal, FF  Run E2, SS        Run E2, FF
+Quantity                                    Nominal, SS  Nominal, FF  Run V5, SS        Run V5, FF
 ==========================================  ===========  ===========  ================  ================
-Arrival at the port registers               300 +- 25    190 +- 25    290.5 to 311.1    183.3 to 197.4
+Arrival at the port registers               300 +- 25    190 +- 25    290.5 to 311.1    183.2 to 197.4
 Mean arrival at the port registers                                    301.3             188.0
 Insertion to the flop clock pins            at most 350  at most 350  321.4             197.8
 Insertion to the SRAM clock pins            at most 350  at most 350  284.6             178.5
@@ -254,8 +256,8 @@ Interface       Edge    Clock               Outside     Inside
 ==============  ======  ==================  ==========  ========
 
 The views present the figures below, read by ``scripts/handoff_table.py``
-from the views of release 1.1 written by ``make handoff`` in run E2
-(``build/eco/handoff/port_timing.txt``). Each is the worst over an
+from the views of release 1.2 written by ``make handoff`` in run V5
+(``build/spares/handoff/port_timing.txt``). Each is the worst over an
 interface's timed ports at SS and FF, in ps from the block's clock pin, at
 20 ps of clock and input slew and 5 fF outside each output. The views carry
 the design's early and late derates in their delay arcs as in their checks.
@@ -267,11 +269,11 @@ Interface       Clock         Inputs   Setup SS  Setup FF  Outputs  Out SS  Out 
 ``fill_``       ``clk``       257/257  26        -13       1/1      552     347     519     424
 ``cur_``        ``clk``       257/257  19        -20       1/1      597     368     424     519
 ``res_``        ``clk``       1/1      -67       -77       116/129  606     368     472     471
-``ring_in_``    ``ring_clk``  17/17    566       271       1/1      376     186     2000    3000
-``ring_out_``   ``ring_clk``  1/1      388       187       17/17    443     221     2000    3000
+``ring_in_``    ``ring_clk``  17/17    619       295       1/1      378     187     2000    3000
+``ring_out_``   ``ring_clk``  1/1      375       178       17/17    441     221     2000    3000
 ``scan_``       ``clk``       16/18    -40       -68       16/16    576     332     472     471
-``scan_ring_``  ``ring_clk``  1/1      59        27        1/1      169     93      2500    2500
-resets          both          2/2      616       294       0/0
+``scan_ring_``  ``ring_clk``  1/1      58        27        1/1      168     93      2500    2500
+resets          both          2/2      604       285       0/0
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 
 A setup is negative where the block's clock tree is longer than the input's
@@ -284,10 +286,13 @@ ready output, both within 519 ps. The ports without an arc are the reserved
 bits ``seed_data[7:5]`` (unread) and ``res_data[127:115]`` (tied low), and
 ``scan_en`` and ``scan_mode``, which ``func`` holds at 0.
 
-Every port of the views was compared with the block's own extracted timing at
-SS, TT and FF by ``make handoff-check`` (run E2): each output's
-clock-to-output and each input's setup and hold agree within 1% or 5 ps, on
-766 of the 786 ports at each corner. The 18 ports above have no arc. The two
+Every port of the views of both modes was compared with the block's own
+extracted timing in that mode at SS, TT and FF by ``make handoff-check``
+(run V5): each output's clock-to-output and each input's setup and hold
+agree within 1% or 5 ps, on 766 of the 786 ports at each corner in each mode.
+The 18 ports above have no arc, in ``shift`` with ``scan_en`` and
+``scan_mode`` held at 1. The early clock-to-output of ``cur_ready`` and
+``fill_ready`` is 7 to 12 ps later in ``shift`` than in ``func`` at SS. The two
 resets differ, since the block bounds them by a maximum delay from the port
 with the clock latency ignored (section 5), which a timing view cannot hold.
 The chip should take their bound from the SDC and not from the views' setup
@@ -309,7 +314,7 @@ the hand-off stage now adds.
 8 Power
 =======
 
-The block's power and supply figures are given below, from run E2. The power
+The block's power and supply figures are given below, from run V5. The power
 is that of the testbench's workload run at TT (0.70 V), with every SRAM charged
 2.5 mW (the specification, section 11.2). The drops of the chip's levels add,
 so the block's own drop is counted against the chip's budget of 3% of the
@@ -318,7 +323,7 @@ supply on each rail.
 ====================================  ==========================================
 Item                                  Figure
 ====================================  ==========================================
-Run                                   E2
+Run                                   V5
 Block at TT, planned                  about 50 mW
 Block at TT, workload run             101.3 mW, of which the SRAMs 60.4 mW
 Own static drop, ``VDD``              2.74% (19.2 mV)
@@ -344,12 +349,39 @@ Every instance must be placed unmirrored, with its origin on the chip's bump
 grid so that these positions fall on the chip's ``VDD`` and ``VSS`` bumps. A
 mirrored or shifted instance puts other straps under the bumps, and its drop
 must then be computed again. The block's sign-off holds its own drop to 3% on
-each rail (the specification, section 11.2), which runs G6 and E2 meet. Since it
+each rail (the specification, section 11.2), which runs G6, E2 and V5 meet. Since it
 takes about 90% of the chip's budget, the chip's own grid and bumps must keep
 their share to about 0.3% where an instance stands.
 
-9 Estimates
-===========
+9 Spare Cells
+=============
+
+Release 1.2 holds 61 groups of spare cells for fixes made in metal alone, 732
+cells in all. Each group contains the cells of the specification, section
+14.4, with every input on the group's own tie net ``spare_gNN_tie_lo`` and no
+output connected. The groups stand on a staggered grid over the standard-cell
+area (rows 20 um apart, groups 40 um apart along a row, alternate rows offset
+by 20 um), six in each SRAM channel and more along the core's top and bottom
+rows, so that every logic cell has a whole group within 29.65 um by Manhattan
+distance to the group's farthest cell (15.82 um on average). Their places are
+those of the cells ``spare_g*`` in the final DEF. A fix is made as follows.
+
+* A spare gate is used by moving its inputs from the tie net to the signal
+  nets of the fix and connecting its output, in the metal and via layers
+  only. Inputs that the fix does not use stay on the tie net.
+* A spare flop (``SDFHx1``, output ``QN``) is no sink of the clock tree, so
+  its clock pin is moved to the nearest ungated leaf net of ``clk``, its scan
+  enable to ``scan_en``'s net, and its scan input and output into a chain of
+  ``clk`` between two of the chain's flops. The chain then grows by one flop,
+  and the leaf's arrival changes by the flop's pin load.
+* The fix moves the connection of the ``REVISION`` bits that it changes to
+  the other tie cell of their pairs (the specification, section 14.3).
+
+The spares draw only leakage and are counted apart from the design's cells in
+the size, the SLVT share and the scan checks.
+
+10 Estimates
+============
 
 The SRAM has a typical view only, so the figures below rest on that view, with
 10% of derate at every corner, or on the estimates of the specification, sections
@@ -365,7 +397,7 @@ The SRAM has a typical view only, so the figures below rest on that view, with
 The GDS holds no layout for the SRAMs, because the kit's ``fakeram7_64x256``
 has none. The chip merges the memory's own layout in their place.
 
-10 Not Checked
+11 Not Checked
 ==============
 
 The items below were not checked, for the reasons given.
@@ -380,7 +412,7 @@ Abstract in a chip placement, route or DRC          no chip top exists yet. The 
 Antenna rules at the block's pins                   ASAP7 has no antenna rules, so the abstract carries no antenna
                                                     figures
 Parasitic corners                                   the kit has one set of extraction rules
-Timing model of ``shift``                           the models are written in ``func``. Scan shift is timed with the
-                                                    netlist, the SPEF and ``nowra_ime_shift.sdc``.
+A fix made with the spares                          none has been made. The tie and signal wires of a group lie on M1
+                                                    to M3, so a fix changes those layers at least.
 ``ring_clk`` tree figures                           the clock report covers ``clk`` only
 ==================================================  ==================================================================

@@ -1106,3 +1106,14 @@ included, is tied to the group's net ``spare_gNN_tie_lo``, which its
 connected. The spare flop is no sink of the clock tree, so a fix that uses it
 connects its clock by metal to the nearest ungated leaf net of its clock, and
 its scan pins into a chain of that clock.
+
+The groups take only sites that decaps and fillers hold in release 1.1, so no
+cell of release 1.1 moves. They stand on a staggered grid over the
+standard-cell area, rows 20 um apart and groups 40 um apart along a row with
+alternate rows offset by half that, and in both SRAM channels, clear of the
+macros and, where the reach allows, of the M6 crossing bands. Every logic cell
+must lie within 30 um by Manhattan distance of the farthest cell of a whole
+group. No other net's wire on M1 to M3 lies over or within 45 nm of a spare's
+pin where such a site exists near the group's place. Spares are excluded from
+every repair, and are counted apart from the design's cells in the size, the
+SLVT share and the scan checks.

@@ -43,6 +43,20 @@ E2    release 1.1, make signoff of both    routed, GDS       +42 ps    0        
       layouts from a clean checkout, then
       the record and the release bars
       (E3, E4)
+V1    release 1.2, spares on pin-clean     routed, GDS       +42 ps    0        +8 ps    -               0      -           spares, section 2
+      fill sites, detailed route of the
+      whole database
+V2    release 1.2, new nets routed among   routed, GDS       +31 ps    0        +12 ps   -               2      -           spares, section 2
+      the held wires of every other net
+V3    release 1.2, 45 nm of clearance at   routed, GDS       +31 ps    0        +12 ps   16 edges        0      -           spares, sections 2 to 4
+      the pins and the scan flop's M2
+      obstructions
+V4    tie nets alone on M1 and M2          detailed route    -         -        -        -               103    -           spares, section 2
+V5    release 1.2, make signoff of the     routed, GDS       +42 ps    0        +8 ps    16 edges        0      35,116 um2  release, section 5; spares
+      three layouts from a clean
+      checkout of b675bb5
+V6    record of nowra_ime-spares on the    routed, GDS       +42 ps    0        +8 ps    16 edges        0      35,116 um2  release, section 5
+      build of run V5
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
@@ -51,7 +65,10 @@ are the flow's own figures at SS and FF after routing, except in runs G3 and
 G5, which give the sign-off's slack check. DRC in run G2 counts the router's
 markers. In runs E1 and E2 overflow is that of a whole global route of the
 ECO's placement (``make eco-congestion``); the ECO itself is routed
-incrementally. The area of the placement and routing rows counts macros and
+incrementally. In runs V2 and V3 slack and hold are the finish stage's own
+figures at SS and FF, and in run V1 the sign-off's slack check. DRC in runs
+V2 and V4 counts the router's markers in the scratch route, and in run V3
+overflow is that of ``make spares-congestion``. The area of the placement and routing rows counts macros and
 standard cells. In run F1 the sign-off's slack is the worst over every mode
 and corner, and DRC counts the markers of rules that stock blocks do not
 break.

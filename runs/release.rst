@@ -136,3 +136,47 @@ passed CI (``.ci/run``) in 9 minutes.
 
 The figures of release 1.1 and their comparison with release 1.0 are in
 ``runs/eco.rst``, section 3.
+
+5 Release 1.2
+=============
+
+Release 1.2 was built from a clean checkout of commit ``b675bb5``
+(``git archive``, with ``build`` a link to an empty cache folder). Its later
+commits change no layout stage's output: the release 1.2 DEF that the
+working build gives at each of them has the SHA-256 digest of run V5's
+(``4d22f8b4...``).
+
+====  ============================================================  ========  ===============================
+Run   Command                                                       Time      Verdict
+====  ============================================================  ========  ===============================
+V5    ``make signoff THREADS=8``                                    69 min    SIGNOFF PASS for releases 1.0
+                                                                              and 1.1 (29 and 30 passed);
+                                                                              release 1.2 passed 29 checks
+                                                                              and failed the record, which
+                                                                              had no row
+V6    ``signoff run signoff/nowra_ime_spares.toml --record -j 8``   16 min    SIGNOFF PASS, 29 passed; the
+                                                                              record written (17 figures)
+====  ============================================================  ========  ===============================
+
+Run V5 builds the three layouts from the committed files. Its release 1.0
+layout is the same as that of runs G6, R1 and E2, and its release 1.1 layout
+the same as that of run E2 (the final DEFs have the same SHA-256 digests).
+Its project's own checks all passed on every layout: for release 1.2 the
+spare groups, reach, ties, revision pairs and size of the change, the clock
+report and the arrival change at every sink against release 1.1, hold-buffer
+area (3.62%), SLVT share (7.59%), the floorplan and scan check (17 chains of
+66 to 449 flops, 61 spare flops in none), the scan shift simulation of all
+17 chains, the four-state check of the patched bench, the output port loads
+(167 of 167), the views check of both modes at SS, TT and FF, and the check
+of the frozen exceptions against the ECO's records. The only failure of the
+run was the record check of ``nowra_ime-spares``::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for nowra_ime-spares: run once with --record, and commit it
+    SIGNOFF FAIL nowra_ime-spares (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run V6, on the same build, wrote the record of ``nowra_ime-spares`` into
+``runs/signoff.csv``.
+
+The figures of release 1.2 and their comparison with release 1.1 are in
+``runs/spares.rst``, section 5.

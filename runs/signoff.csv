@@ -32,3 +32,20 @@ nowra_ime-bias,setup_slack_ns,0.042101
 nowra_ime-bias,synth_cells,36193
 nowra_ime-bias,timed_endpoints,38646
 nowra_ime-bias,wire_length_um,832972
+nowra_ime-spares,bench_block_cycles,1360
+nowra_ime-spares,bench_power_from_ns,2692
+nowra_ime-spares,bench_power_to_ns,30907
+nowra_ime-spares,cell_area_um2,7106.32
+nowra_ime-spares,core_area_um2,65847.9
+nowra_ime-spares,die_area_um2,66984
+nowra_ime-spares,excepted_endpoints,996
+nowra_ime-spares,exceptions,10
+nowra_ime-spares,functional_cell_changes,114
+nowra_ime-spares,hold_slack_ns,0.008227
+nowra_ime-spares,max_delays_ns,37.829
+nowra_ime-spares,period_ns,0.943
+nowra_ime-spares,power_mw,101.331
+nowra_ime-spares,setup_slack_ns,0.042102
+nowra_ime-spares,synth_cells,36495
+nowra_ime-spares,timed_endpoints,38646
+nowra_ime-spares,wire_length_um,833473

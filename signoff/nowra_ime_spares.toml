@@ -112,7 +112,7 @@ reason = "reserved bits of the result word, zero by the interface"
 # on purpose. The functional change, cells added and removed other than those,
 # stays within 1% of the 47,720 placed logic cells of release 1.1 (fill,
 # decap and tap cells are not counted). Nets routed again are bounded from
-# the first trial of the held-wire route (run S3: 361 nets).
+# the trials of the held-wire route (run V3: 361 nets).
 [[goal]]
 figure = "cells_added"
 max    = 1225
