@@ -57,6 +57,10 @@ V5    release 1.2, make signoff of the     routed, GDS       +42 ps    0        
       checkout of b675bb5
 V6    record of nowra_ime-spares on the    routed, GDS       +42 ps    0        +8 ps    16 edges        0      35,116 um2  release, section 5
       build of run V5
+V7    release 1.2, commit 433b264, make    routed, GDS       +42 ps    0        +8 ps    16 edges        0      35,116 um2  release, section 5; spares
+      signoff of the three layouts from a
+      clean checkout, then the release
+      bars (V8)
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction

@@ -140,11 +140,15 @@ The figures of release 1.1 and their comparison with release 1.0 are in
 5 Release 1.2
 =============
 
-Release 1.2 was built from a clean checkout of commit ``b675bb5``
-(``git archive``, with ``build`` a link to an empty cache folder). Its later
-commits change no layout stage's output: the release 1.2 DEF that the
-working build gives at each of them has the SHA-256 digest of run V5's
-(``4d22f8b4...``).
+Release 1.2 is commit ``433b264``. A first clean checkout, of commit
+``b675bb5``, was built in run V5, and run V6 wrote the first record of
+``nowra_ime-spares`` on that build. Release 1.2 itself was then built from a
+clean checkout (``git archive``, with ``build`` a link to an empty cache
+folder) in runs V7 and V8, one after the other. The commits between them
+change no layout stage's output: the release 1.2 DEF of runs V5 and V7 and of
+the working build at each commit has the same SHA-256 digest
+(``4d22f8b4...``), and so have the DEFs of release 1.0 and 1.1 with those of
+run E2.
 
 ====  ============================================================  ========  ===============================
 Run   Command                                                       Time      Verdict
@@ -156,6 +160,12 @@ V5    ``make signoff THREADS=8``                                    69 min    SI
                                                                               had no row
 V6    ``signoff run signoff/nowra_ime_spares.toml --record -j 8``   16 min    SIGNOFF PASS, 29 passed; the
                                                                               record written (17 figures)
+V7    ``make signoff THREADS=8``, commit ``433b264``                67 min    SIGNOFF PASS for all three
+                                                                              configurations (29, 30 and 30
+                                                                              passed); ``make signoff: all
+                                                                              passed``
+V8    ``signoff run signoff/nowra_ime_spares.toml --release -j 8``  16 min    SIGNOFF PASS, 30 passed,
+                                                                              release bars
 ====  ============================================================  ========  ===============================
 
 Run V5 builds the three layouts from the committed files. Its release 1.0
@@ -176,7 +186,14 @@ run was the record check of ``nowra_ime-spares``::
     SIGNOFF FAIL nowra_ime-spares (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Run V6, on the same build, wrote the record of ``nowra_ime-spares`` into
-``runs/signoff.csv``.
+``runs/signoff.csv``. Run V7 repeated run V5 from a clean checkout of
+release 1.2, with the record committed, and every configuration, the record
+checks included, and every own check passed. Run V8 ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nowra_ime-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its report gives the verdict PASS with the release bars applied.
 
 The figures of release 1.2 and their comparison with release 1.1 are in
 ``runs/spares.rst``, section 5.

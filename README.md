@@ -8,32 +8,32 @@ the best vector of each field and the frame or field decision. It is a flat
 ASAP7 block at 1.06 GHz with 18 `fakeram7_64x256` macros, its own clock tree
 and hold closure.
 
-**Release 1.2** makes register 3 `REVISION` (read only, 0x12), each bit
-taken from its own pair of tie cells, and adds 61 groups of spare cells, so
-that a later fix can be made in metal alone and show itself in the revision.
-It is an ECO on the routed database of release 1.1 in which no cell of
-release 1.1 moves (`eco/`, `runs/spares.rst`). A clean checkout's `make
-signoff` builds all three layouts: release 1.0 from the released RTL and
-flow, release 1.1 (commit `05034a9`) from its patches on release 1.0, and
-release 1.2 on release 1.1. In run V5, from a clean checkout of commit
-`b675bb5`, releases 1.0 and 1.1 ended at SIGNOFF PASS, and release 1.2
-passed every check but the record, which had no row yet; its record is now
-in `runs/signoff.csv`. Release 1.0 is commit `b00f218`. The global route
-overflow before detailed routing, which the sign-off command does not check,
-and the spare groups' tie wires on M3 are open (see Status).
+**Release 1.2 is commit `433b264`.** It makes register 3 `REVISION` (read
+only, 0x12), each bit taken from its own pair of tie cells, and adds 61
+groups of spare cells, so that a later fix can be made in metal alone and
+show itself in the revision. It is an ECO on the routed database of release
+1.1 in which no cell of release 1.1 moves (`eco/`, `runs/spares.rst`). Built
+from a clean checkout of it, `make signoff` builds all three layouts, release
+1.0 from the released RTL and flow, release 1.1 (commit `05034a9`) from its
+patches on release 1.0 and release 1.2 on release 1.1, and ends with all
+three configurations at SIGNOFF PASS (run V7). The record and release runs of
+release 1.2 pass (`runs/release.rst`, section 5). Release 1.0 is commit
+`b00f218`. The global route overflow before detailed routing, which the
+sign-off command does not check, and the spare groups' tie wires on M3 are
+open (see Status).
 
 ![Routed layout of release 1.2 (run V3): the 18 macros in grey, the density of placed cells in blue, the signal wires of every layer in green, a yellow mark at each of the 61 spare groups and magenta marks at the revision pairs by the ring node](runs/pictures/layout_V3_spares.png)
 
 ## Targets and results
 
-The figures below come from run V5 (`make signoff` in a clean checkout of
-commit `b675bb5`, `runs/release.rst`, section 5), with the project's own
-checks of that run, on the release 1.2 layout. Figures marked *estimate* rest
+The figures below come from run V7 (`make signoff` in a clean checkout of
+release 1.2, `runs/release.rst`, section 5), with the project's own checks of
+that run, on the release 1.2 layout. Figures marked *estimate* rest
 on the SRAM's typical-only timing view or on the specification's SRAM power
 estimates. The figures of releases 1.0 and 1.1 are in `runs/release.rst` and
 `runs/eco.rst`.
 
-| Target | Specification | Measured (run V5, release 1.2) | Status |
+| Target | Specification | Measured (run V7, release 1.2) | Status |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 0.943 ns | setup slack +42 ps, hold +8 ps over every mode and corner (SRAM paths: estimate) | met |
 | Ring clock / scan shift | 5.0 ns / 10 ns | met in `func` and `shift` | met |
@@ -63,24 +63,23 @@ estimates. The figures of releases 1.0 and 1.1 are in `runs/release.rst` and
 
 ## Status
 
-Closed in release 1.2 (run V5, `runs/release.rst`, section 5), on the
-release 1.2 layout: function with the bench patched for release 1.2 (the
+Closed in release 1.2 (runs V7 and V8, `runs/release.rst`, section 5), on
+the release 1.2 layout: function with the bench patched for release 1.2 (the
 field bias, `REVISION` in the reply model and every register 3 check, the
 SRAM access rule, gate simulation, coverage, mutants), logic (equivalence
 with the netlist of the patched RTL and the patched RTL, structure,
 crossings), the frozen check against release 1.1 with the goals on cells
 added, the change other than spares, cells moved and nets routed again,
 timing in both modes at SS, TT and FF with extracted parasitics, clocks,
-electrical, placement, grid, routing, power, static drop, DRC and LVS, and
-the project's own checks (spare groups, reach, ties and revision pairs, the
-size of the change, the clock arrival change at every sink against release
-1.1, clock report per sink class, hold-buffer area, SLVT share, floorplan and
-scan check with the spares apart, scan shift simulation of all 17 chains,
-four-state check, output port loads, and the views of both modes against the
-block's own timing port by port). The record check of `nowra_ime-spares`
-failed in run V5 for want of a row, and its record is written by run V6
-from the same build. The same run rebuilt releases 1.0 and 1.1 and passed
-their configurations (29 and 30 checks) and checks again.
+electrical, placement, grid, routing, power, static drop, DRC, LVS and the
+record, and the project's own checks (spare groups, reach, ties and revision
+pairs, the size of the change, the clock arrival change at every sink
+against release 1.1, clock report per sink class, hold-buffer area, SLVT
+share, floorplan and scan check with the spares apart, scan shift simulation
+of all 17 chains, four-state check, output port loads, and the views of both
+modes against the block's own timing port by port). The same run rebuilt
+releases 1.0 and 1.1 and passed their configurations (29 and 30 checks) and
+checks again.
 
 The ECO placed 61 spare groups and 8 revision pairs on fill sites, replaced
 the reply cones of the ring node (60 cells added, 62 removed), and moved no
