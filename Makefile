@@ -30,13 +30,16 @@ include eco/spares.mk
 include eco/spares_layout.mk
 include eco/spares_checks.mk
 
-.PHONY: all test ci signoff signoff-function eco-function spares-ci equiv-placed early clean
+# Release 1.3 metal-only fix
+include eco/metal_layout.mk
+
+.PHONY: all test ci signoff signoff-function eco-function spares-ci metal-ci equiv-placed early clean
 all: place
 
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function eco-function spares-ci flow-ci equiv-placed early check-floorplan
+ci: model-check signoff-function eco-function spares-ci metal-ci flow-ci equiv-placed early check-floorplan
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
@@ -51,18 +54,24 @@ spares-ci: spares-sources
 	signoff run signoff/nowra_ime_spares.toml --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff/spares_ci
 
+# And for release 1.3
+metal-ci: metal-sources
+	signoff run signoff/nowra_ime_metal.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(BUILD)/signoff/metal_ci
+
 equiv-placed: flow-ci
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the committed files: the three layouts (release 1.0, its
-# ECO release 1.1, and release 1.2 on top of that) to GDS, the hand-off views
-# of release 1.2, the project's own checks on each and the sign-off command on
-# each configuration, reporting every failure. The sign-off runs go one after
-# the other, for memory.
-signoff: backend eco-timing spares-timing handoff
+# Whole sign-off from the committed files: the four layouts (release 1.0, its
+# ECO release 1.1, release 1.2 on top of that and the metal-only release 1.3
+# on release 1.2) to GDS, the hand-off views of releases 1.2 and 1.3, the
+# project's own checks on each and the sign-off command on each configuration,
+# reporting every failure. The sign-off runs go one after the other, for
+# memory.
+signoff: backend eco-timing spares-timing spares-handoff metal-timing handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
@@ -78,6 +87,11 @@ signoff: backend eco-timing spares-timing handoff
 	$(MAKE) --no-print-directory spares-xcheck || failed="$$failed spares-xcheck"; \
 	signoff run signoff/nowra_ime_spares.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_spares \
 	    || failed="$$failed signoff-spares"; \
+	$(MAKE) --no-print-directory -k metal-own-checks || failed="$$failed metal-own-checks"; \
+	$(MAKE) --no-print-directory metal-handoff-check || failed="$$failed metal-handoff-check"; \
+	$(MAKE) --no-print-directory metal-xcheck || failed="$$failed metal-xcheck"; \
+	signoff run signoff/nowra_ime_metal.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_metal \
+	    || failed="$$failed signoff-metal"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 

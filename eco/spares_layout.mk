@@ -119,7 +119,7 @@ $(SPARES_FINAL_GDS): $(SPARES_LAYOUT)/gds.sha256
 	@tail -1 $(SPARES_LAYOUT)/logs/gds.log
 
 .PHONY: spares-layout spares-timing spares-frozen spares-frozen-check spares-signoff spares-clock-report \
-        spares-hold-area spares-port-loads spares-own-checks spares-handoff spares-handoff-check handoff
+        spares-hold-area spares-port-loads spares-own-checks spares-handoff spares-handoff-check
 spares-layout: $(SPARES_FINAL_GDS)
 
 spares-timing: spares-layout
@@ -144,9 +144,6 @@ spares-port-loads: $(SPARES_FINAL_DEF)
 
 spares-own-checks:
 	$(MAKE) --no-print-directory -k spares-checks spares-hold-area spares-port-loads
-
-# The hand-off views are those of release 1.2
-handoff: spares-handoff
 
 spares-handoff: spares-layout spares-clock-report
 	$(MAKE) --no-print-directory handoff-views $(SPARES_BACKEND) $(SPARES_BUILT)
