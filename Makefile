@@ -31,6 +31,7 @@ include eco/spares_layout.mk
 include eco/spares_checks.mk
 
 # Release 1.3 metal-only fix
+include eco/metal.mk
 include eco/metal_layout.mk
 
 .PHONY: all test ci signoff signoff-function eco-function spares-ci metal-ci equiv-placed early clean
@@ -39,7 +40,7 @@ all: place
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function eco-function spares-ci metal-ci flow-ci equiv-placed early check-floorplan
+ci: model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci equiv-placed early check-floorplan
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function

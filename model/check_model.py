@@ -16,7 +16,7 @@ sys.dont_write_bytecode = True
 import nowra_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
-CASES = ("random", "workload", "directed", "weights", "bias")
+CASES = ("random", "workload", "directed", "weights", "bias", "defaults")
 BIASED_CASES = ("bias",)
 
 FILE_DIGITS = {"len": 8, "seed": 16, "fill": 64, "cur": 64, "weight": 2, "res": 32, "alt": 32,

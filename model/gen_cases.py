@@ -18,6 +18,7 @@ CASE_SEEDS = {
     "directed": 0x4E0A03,
     "weights":  0x4E0A04,
     "bias":     0x4E0A05,
+    "defaults": 0x4E0A06,
 }
 
 ODD_DY = (-7, -5, -3, -1, 1, 3, 5, 7)
@@ -80,6 +81,17 @@ def plant(window, block, dx, dy, sad, rng, lines=range(model.BLOCK_SIZE)):
 
 def plant_frame(window, block, offset, sad, rng):
     plant(window, block, offset[0], offset[1], sad, rng)
+
+
+def plant_near_far(window, block, threshold, rng):
+    """A near copy and a far, better copy: weights below threshold pick the far one."""
+    near = (rng.randrange(-2, 3), rng.choice((-1, 0, 1)))
+    far = (rng.choice((-1, 1)) * rng.randrange(18, 24),
+           rng.choice((-1, 1)) * rng.randrange(5, 9))
+    spread = abs(far[0]) + abs(far[1]) - abs(near[0]) - abs(near[1])
+    far_sad = rng.randrange(0, 100)
+    plant_frame(window, block, far, far_sad, rng)
+    plant_frame(window, block, near, far_sad + threshold * spread, rng)
 
 
 def plant_field(window, block, top_offset, bottom_offset, rng):
@@ -343,17 +355,9 @@ def build_weights():
             weight = weights[slot]
             seed = random_seed(rng, rng.randrange(2))._replace(ref=index)
             window = picture_window(index + 1, position, model.window_centre(seed))
-
-            # A near copy and a far, better copy: the weight decides between them
-            near = (rng.randrange(-2, 3), rng.choice((-1, 0, 1)))
-            far = (rng.choice((-1, 1)) * rng.randrange(18, 24),
-                   rng.choice((-1, 1)) * rng.randrange(5, 9))
-            spread = abs(far[0]) + abs(far[1]) - abs(near[0]) - abs(near[1])
             pair = {weight, previous}
             threshold = 100 if pair in ({0, 255}, {255, 4}) else 10
-            far_sad = rng.randrange(0, 100)
-            plant_frame(window, block, far, far_sad, rng)
-            plant_frame(window, block, near, far_sad + threshold * spread, rng)
+            plant_near_far(window, block, threshold, rng)
 
             entries.append((seed, window, weight, "reference %d" % slot))
             previous = weight
@@ -637,10 +641,59 @@ def build_bias():
 
 
 # ----------------------------------------------------------------------------
+# defaults
+# ----------------------------------------------------------------------------
+
+# Weight after a ring reset in release 1.3, and in the releases before it
+DEFAULT_WEIGHT = 16
+OLD_DEFAULT_WEIGHT = 4
+
+
+def build_defaults():
+    case = Case("defaults")
+    rng = random.Random(CASE_SEEDS["defaults"])
+
+    # The first reference of the second block is at the default after another
+    # weight, and the last two blocks run at the default alone
+    layout = [(DEFAULT_WEIGHT, OLD_DEFAULT_WEIGHT), (DEFAULT_WEIGHT, DEFAULT_WEIGHT),
+              (DEFAULT_WEIGHT, DEFAULT_WEIGHT)]
+    for number, weights in enumerate(layout):
+        block = random_block(rng)
+        position = random_position(rng)
+        entries = []
+        for index, weight in enumerate(weights):
+            seed = random_seed(rng, rng.randrange(2))._replace(ref=index)
+            window = picture_window(index + 1, position, model.window_centre(seed))
+            # A threshold between the two defaults gives each its own winner
+            plant_near_far(window, block, 10, rng)
+            entries.append((seed, window, weight, "block %d reference %d" % (number, index)))
+        case.add_block(block, entries)
+
+    # Every reference tells the default from the old one
+    previous = None
+    block_first = True
+    probes = 0
+    for reference, weight, label in case.references():
+        case.expect(reference.result_word(DEFAULT_WEIGHT) != reference.result_word(OLD_DEFAULT_WEIGHT),
+                    "%s: weights %d and %d give the same result" % (label, DEFAULT_WEIGHT, OLD_DEFAULT_WEIGHT))
+        if (block_first and not reference.seed.last and previous is not None
+                and weight == DEFAULT_WEIGHT != previous
+                and reference.result_word(weight) != reference.result_word(previous)):
+            probes += 1
+        previous = weight
+        block_first = bool(reference.seed.last)
+    case.expect(probes == 1, "%d block-first references at the default after another weight" % probes)
+    for number, (_, entries) in enumerate(case.blocks[-2:], len(case.blocks) - 2):
+        case.expect(len(entries) == 2 and all(entry[2] == DEFAULT_WEIGHT for entry in entries),
+                    "block %d is not two references at the default" % number)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
-BUILDERS = (build_random, build_workload, build_directed, build_weights, build_bias)
+BUILDERS = (build_random, build_workload, build_directed, build_weights, build_bias, build_defaults)
 
 
 def write_cases(directory, log=sys.stdout):
