@@ -40,6 +40,12 @@ spares-xcheck: spares-sources
 	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(SPARES_RTL)" BENCH_FILES=$(SPARES_BENCH) \
 	    POPPY_DIR=$(SPARES_DIR)/poppy
 
+# And on those of release 1.3 (eco/metal.mk)
+.PHONY: metal-xcheck
+metal-xcheck: metal-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(METAL_RTL)" BENCH_FILES=$(METAL_BENCH) \
+	    POPPY_DIR=$(METAL_DIR)/poppy
+
 # One bench run in four states: make bench-poppy TEST=random SEED=2
 bench-poppy:
 	mkdir -p $(POPPY_DIR)
