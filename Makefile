@@ -33,6 +33,7 @@ include eco/spares_checks.mk
 # Release 1.3 metal-only fix
 include eco/metal.mk
 include eco/metal_layout.mk
+include eco/metal_checks.mk
 
 .PHONY: all test ci signoff signoff-function eco-function spares-ci metal-ci equiv-placed early clean
 all: place

@@ -125,4 +125,4 @@ $(eval $(call content_stamp,$(METAL_LAYOUT)/reports/picture.sha256,$(METAL_FINAL
 $(METAL_PICTURE): $(METAL_LAYOUT)/reports/picture.sha256
 	group=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["group"])' $(METAL_LAYOUT)/reports/connect.json) && \
 	python3 scripts/layout_picture.py --def $(METAL_FINAL_DEF) $(addprefix --lef ,$(BACKEND_LEFS)) \
-	    --mark "^spare_$${group}_" --width 900 --out $@
+	    --mark "^spare_$${group}_" --outline 14 --width 900 --out $@

@@ -196,13 +196,13 @@ def check_groups(checks, components, groups, unknown):
     return whole
 
 
-def check_reach(checks, components, masters, kinds, whole):
+def spare_reach(components, masters, kinds, whole):
+    """Distance of every logic cell to the farthest corner of its nearest
+    whole group, with the spread printed, or the reason there is none."""
     logic = [name for name in components if kinds[name] == 'logic' and not name.startswith('spare_')]
     unplaced = [name for name in logic if components[name]['x'] is None]
     if not whole or not logic or unplaced:
-        checks.expect('spare reach', False, f'{len(whole)} whole groups, {len(logic)} logic cells, '
-                      f'{len(unplaced)} not placed')
-        return
+        return logic, None, f'{len(whole)} whole groups, {len(logic)} logic cells, {len(unplaced)} not placed'
     centres = []
     for name in logic:
         x0, y0, x1, y1 = box(components[name], masters)
@@ -227,10 +227,50 @@ def check_reach(checks, components, masters, kinds, whole):
         name = logic[index]
         print(f'    {reach[index]:6.2f} um  g{labels[nearest[index]]}  ({centres[index][0]:.2f}, '
               f'{centres[index][1]:.2f})  {name} {components[name]["master"]}')
+    return logic, reach, None
+
+
+def check_reach(checks, components, masters, kinds, whole):
+    logic, reach, fault = spare_reach(components, masters, kinds, whole)
+    if fault:
+        checks.expect('spare reach', False, fault)
+        return
     over = int((reach > REACH_LIMIT_UM).sum())
     checks.expect('spare reach', over == 0,
                   f'{len(logic)} logic cells within {reach.max():.2f} um of a whole group\'s farthest corner, '
                   f'mean {reach.mean():.2f} um, {over} beyond {REACH_LIMIT_UM:.0f} um')
+
+
+def group_tie_faults(group, kinds, components, nets, net_of, directions):
+    """Faults of one group's tie wiring, with the count of its inputs."""
+    tie_net = TIE_NET.format(group=group)
+    problems = []
+    inputs = 0
+    expected = set()
+    for kind, name in kinds.items():
+        pins = directions.get(components[name]['master'], {})
+        for pin, direction in pins.items():
+            connected = net_of.get((name, pin))
+            if direction == 'INPUT':
+                inputs += 1
+                expected.add((name, pin))
+                if connected is None:
+                    problems.append(f'{name}/{pin} open')
+                elif connected != tie_net:
+                    problems.append(f'{name}/{pin} on {connected}')
+            elif direction == 'OUTPUT' and kind == 'tie':
+                expected.add((name, pin))
+                if connected != tie_net or pin != TIE_PIN:
+                    problems.append(f'{name}/{pin} on {connected or "no net"}')
+            elif direction == 'OUTPUT' and connected is not None:
+                problems.append(f'{name}/{pin} drives {connected}')
+    if tie_net not in nets:
+        problems.append(f'no net {tie_net}')
+    else:
+        others = [f'{cell}/{pin}' for cell, pin in nets[tie_net] if (cell, pin) not in expected]
+        if others:
+            problems.append(f'{tie_net} also reaches {listed(others, 3)}')
+    return problems, inputs
 
 
 def check_tie_nets(checks, components, nets, directions, groups):
@@ -241,31 +281,9 @@ def check_tie_nets(checks, components, nets, directions, groups):
     problems = []
     inputs = 0
     for group, kinds in sorted(groups.items()):
-        tie_net = TIE_NET.format(group=group)
-        expected = set()
-        for kind, name in kinds.items():
-            pins = directions.get(components[name]['master'], {})
-            for pin, direction in pins.items():
-                connected = net_of.get((name, pin))
-                if direction == 'INPUT':
-                    inputs += 1
-                    expected.add((name, pin))
-                    if connected is None:
-                        problems.append(f'{name}/{pin} open')
-                    elif connected != tie_net:
-                        problems.append(f'{name}/{pin} on {connected}')
-                elif direction == 'OUTPUT' and kind == 'tie':
-                    expected.add((name, pin))
-                    if connected != tie_net or pin != TIE_PIN:
-                        problems.append(f'{name}/{pin} on {connected or "no net"}')
-                elif direction == 'OUTPUT' and connected is not None:
-                    problems.append(f'{name}/{pin} drives {connected}')
-        if tie_net not in nets:
-            problems.append(f'no net {tie_net}')
-            continue
-        others = [f'{cell}/{pin}' for cell, pin in nets[tie_net] if (cell, pin) not in expected]
-        if others:
-            problems.append(f'{tie_net} also reaches {listed(others, 3)}')
+        faults, count = group_tie_faults(group, kinds, components, nets, net_of, directions)
+        problems += faults
+        inputs += count
     checks.expect('spare ties', bool(groups) and not problems,
                   f'{inputs} spare inputs on the tie net of their group, each net driven by the group\'s '
                   f'own tie cell alone, no spare output connected' if not problems

@@ -91,6 +91,8 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--mark', action='append', default=[], help='pattern of cell names to mark, one colour each')
+    parser.add_argument('--outline', type=int, default=0,
+                        help='draw a frame this many pixels wide around the marks of each pattern')
     parser.add_argument('--width', type=int, default=1000)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
@@ -151,6 +153,14 @@ def main():
             cx, cy = (px0 + px1) // 2, (py0 + py1) // 2
             image[max(0, cy - 3):cy + 4, max(0, cx - 3):cx + 4] = 0
             image[max(0, cy - 2):cy + 3, max(0, cx - 2):cx + 3] = colour
+        if args.outline and boxes:
+            (px0, py0) = pixel(min(box[0] for box in boxes), max(box[3] for box in boxes))
+            (px1, py1) = pixel(max(box[2] for box in boxes), min(box[1] for box in boxes))
+            px0, py0 = max(0, px0 - args.outline), max(0, py0 - args.outline)
+            px1, py1 = min(width - 1, px1 + args.outline), min(height - 1, py1 + args.outline)
+            for step in range(2):
+                image[py0 + step, px0:px1 + 1] = image[py1 - step, px0:px1 + 1] = colour
+                image[py0:py1 + 1, px0 + step] = image[py0:py1 + 1, px1 - step] = colour
     write_png(args.out, np.clip(image, 0, 255).astype(np.uint8))
     print(f'layout picture: {args.out}, {width} x {height} px, '
           + ', '.join(f'{len(boxes)} cells marked by {pattern}' for pattern, boxes in zip(args.mark, marks)))
