@@ -14,7 +14,8 @@ was then fixed. A later review of the plan added the cases DR-16 to DR-20.
 The release 1.1 change (specification, section 14) was reviewed in the same
 way against the released design, which gave the cases ECO-1 to ECO-5, and the
 release 1.2 change (specification, sections 14.2 to 14.4) gave the cases SP-1
-to SP-5.
+to SP-5, and the release 1.3 fix (specification, section 14.5) the cases MF-1
+to MF-5.
 
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
@@ -305,3 +306,38 @@ SP-5          ``ring``, ``ring_reset``, ``random``      12 of 12 runs pass on th
                                                                                                       section 6
 ============  ========================================  ============================================  ==============================
 
+
+The release 1.3 cases are given below with their fixes. Their runs are named
+as in the Release 1.3 Fix Record, and the bench runs are those of the copy of
+the testbench patched for release 1.3, which holds the default weight and the
+revision as parameters.
+
+=====  ====================================================  ========  ==================================================  ==================================
+ID     Failing case                                          Severity  Fix                                                 Covered by
+=====  ====================================================  ========  ==================================================  ==================================
+MF-1   The ring reset run checks that the core takes the     high      The probe stays a block-first reference at the      ``ring_reset`` on the patched RTL
+       default with a block-first reference at the default             default after another weight. The new case          and in gate simulation of the
+       after another weight. In the weights case 16 is                 ``defaults`` holds one at 16 after 4, with          final netlist, and its failure on
+       always a block's second reference, so at default 16             different results at the two weights, and every     the release 1.2 RTL
+       the run has no probe.                                           earlier case regenerates byte for byte.             (``make metal-bench-old``)
+
+MF-2   The frozen check counts only cells with a connected   medium    Cells added and removed at most 1 each, moved and   goals and frozen checks of the
+       pin. Moving bit 0 of ``REVISION`` connects its                  resized 0. The placement and base-layer items show  release 1.3 configuration
+       ``TIEHI`` (counted as added) and leaves its                     that no cell changed.
+       ``TIELO`` unloaded (counted as removed), so goals
+       of zero fail on a correct layout.
+
+MF-3   The finish stage of release 1.2 places filler and     medium    The scratch route fails on any router marker, and   the scratch route's marker count
+       reroutes marked nets on M1 to M7, moving cells from             the release 1.3 finish stage places no filler,      in its log, and the frozen check's
+       its second round, while the scratch route failed                moves no cell and routes nothing.                   placement, base-layer and V4 to
+       only on open nets.                                                                                                  Pad items
+
+MF-4   The ring reset net gains two loads. Cleared whole, a  medium    The reset is taken from the leaf net ``net6831``    the connection stage's check of
+       net that spans the ring node could lose wires on M5             on M1 to M4, and the connection stage stops if any  the cleared nets, and the frozen
+       or above, which a route held to M4 cannot restore.              net that it clears has a shape from V4 up.          check's V4 to Pad items
+
+MF-5   Runs that start references after a reset without      medium    Each such run writes its case weight after the      all 12 runs on the patched RTL and
+       writing the weight expect results at 4. At default              reset and waits for the crossing, or takes blocks   in gate simulation of the final
+       16 they fail, and in the four-state run the outcome             at the default from ``defaults``.                   netlist, and ``make metal-xcheck``
+       depends on when the reload crosses.
+=====  ====================================================  ========  ==================================================  ==================================

@@ -22,7 +22,10 @@ Release 1.1 adds a bias against field mode in ``CONTROL`` bits 7 to 1. It is
 made as an ECO on the routed layout of release 1.0 and keeps its ports, pin
 shapes and order and its outline (the specification, section 14). Release 1.2
 adds the read-only ``REVISION`` register at address 3 and spare cells, as an
-ECO on the routed layout of release 1.1 in the same way.
+ECO on the routed layout of release 1.1 in the same way. Release 1.3 raises
+the default weight from 4 to 16 and reads 0x13 in ``REVISION``. It is made
+with the spares of release 1.2 in M1 to M4 and V1 to V3 alone, so its base
+layers and every layer from V4 up are those of release 1.2.
 
 Every instance sits between the stages listed below.
 
@@ -216,13 +219,17 @@ field mode and returns them on a read, so such software must write bits 7 to
 1 as zero to keep the results of release 1.0.
 
 Software can tell the releases apart by reading register 3 of a node. Release
-1.2 returns ``REVISION`` there (0x12, major 1 in bits 7 to 4 and minor 2 in
-bits 3 to 0), while releases 1.0 and 1.1 return zero. A write to register 3 is
-ignored in every release, and its reply carries the same value as a read. A
-later fix made in metal alone also changes ``REVISION``, by moving the
-connection of a bit to the other tie cell of its pair (the specification,
-section 14.3), so software that depends on a fix should compare the value
-rather than test it for zero.
+1.3 returns ``REVISION`` there as 0x13 (major 1 in bits 7 to 4 and minor 3 in
+bits 3 to 0) and release 1.2 as 0x12, while releases 1.0 and 1.1 return zero.
+A write to register 3 is ignored in every release, and its reply carries the
+same value as a read. A fix made in metal alone also changes ``REVISION``, by
+moving the connection of a bit to the other tie cell of its pair (the
+specification, section 14.3), so software that depends on a fix should
+compare the value rather than test it for zero.
+
+After a ring reset release 1.3 scores references with a weight of 16 until
+software writes ``WEIGHT``, where releases 1.0 to 1.2 use 4. Software that
+relies on the default must write the weight it wants after every ring reset.
 
 The ring ports of each instance lie on its south edge, ``ring_in_`` west of
 ``clk`` and ``ring_out_`` east of it. Between two instances the path from one
@@ -380,6 +387,10 @@ those of the cells ``spare_g*`` in the final DEF. A fix is made as follows.
 The spares draw only leakage and are counted apart from the design's cells in
 the size, the SLVT share and the scan checks.
 
+Release 1.3 uses four gates of group 59, beside the ring node, for its fix
+(the specification, section 14.5). Its other eight cells stay tied, and 60
+groups (720 cells) remain whole for later fixes.
+
 10 Estimates
 ============
 
@@ -412,7 +423,5 @@ Abstract in a chip placement, route or DRC          no chip top exists yet. The 
 Antenna rules at the block's pins                   ASAP7 has no antenna rules, so the abstract carries no antenna
                                                     figures
 Parasitic corners                                   the kit has one set of extraction rules
-A fix made with the spares                          none has been made. The tie and signal wires of a group lie on M1
-                                                    to M3, so a fix changes those layers at least.
 ``ring_clk`` tree figures                           the clock report covers ``clk`` only
 ==================================================  ==================================================================

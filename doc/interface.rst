@@ -157,12 +157,12 @@ register.
 =======  ======  ==============  ======  =====  ==============================================
 Address  Bits    Field           Access  Reset  Content
 =======  ======  ==============  ======  =====  ==============================================
-0        7:0     ``WEIGHT``      RW      4      vector-cost weight
+0        7:0     ``WEIGHT``      RW      16     vector-cost weight
 1        0       enable          RW      1      references start only while it is set
 1        7:1     ``FIELD_BIAS``  RW      0      bias against field mode, unsigned
 2        7:0     ``STATUS``      RO      0      completed references, modulo 256
 3        7:4     ``REVISION``    RO      1      major release number
-3        3:0     ``REVISION``    RO      2      minor release number
+3        3:0     ``REVISION``    RO      3      minor release number
 =======  ======  ==============  ======  =====  ==============================================
 
 A reference is coded in field mode when ``J_top + J_bottom + 4 x FIELD_BIAS``
@@ -176,11 +176,17 @@ Release 1.0 does not store ``CONTROL`` bits 7 to 1. They read as zero, and a
 write returns them as zero, whatever was written. A read of ``CONTROL`` in
 release 1.1 returns the bias as written.
 
-``REVISION`` reads 0x12 in release 1.2. It is fixed in the layout, so a write
-is ignored and its reply carries ``REVISION``, and the ring reset has no
-effect on it. Releases 1.0 and 1.1 have no ``REVISION`` and read zero at
-address 3, so software can tell them from release 1.2 and later. A later
-release that changes metal alone may change ``REVISION``.
+``REVISION`` reads 0x13 in release 1.3 and 0x12 in release 1.2. It is fixed in
+the layout, so a write is ignored and its reply carries ``REVISION``, and the
+ring reset has no effect on it. Releases 1.0 and 1.1 have no ``REVISION`` and
+read zero at address 3, so software can tell them from release 1.2 and later.
+A release that changes metal alone may change ``REVISION``, as release 1.3
+does.
+
+The ring reset sets ``WEIGHT`` to 16 in release 1.3 and to 4 in releases 1.0
+to 1.2, and the core takes that weight with the other defaults. A reference
+that starts after a ring reset and before software writes the weight is scored
+with the default.
 
 4 Order Rules and Shared Resources
 ==================================

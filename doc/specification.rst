@@ -465,10 +465,10 @@ The registers below sit in the ring node and are reached by ring packets.
 =======  ============  ======  =======  ===============================================
 Address  Name          Access  Default  Content
 =======  ============  ======  =======  ===============================================
-0        ``WEIGHT``    RW      4        vector-cost weight, 8 bits
+0        ``WEIGHT``    RW      16       vector-cost weight, 8 bits
 1        ``CONTROL``   RW      1        enable and ``FIELD_BIAS``
 2        ``STATUS``    RO      0        completed references, modulo 256
-3        ``REVISION``  RO      0x12     release number, fixed in the layout
+3        ``REVISION``  RO      0x13     release number, fixed in the layout
 =======  ============  ======  =======  ===============================================
 
 The fields of ``CONTROL`` are given below.
@@ -491,7 +491,7 @@ value if the core copied the held word before that start (section 7.3).
 
 Release 1.0 is the same RTL without the release 1.1 change (section 14). It
 does not store ``CONTROL`` bits 7 to 1, which read as zero, and a write
-returns them as zero.
+returns them as zero. Releases 1.0 to 1.2 reset ``WEIGHT`` to 4 (section 14.5).
 
 The fields of ``REVISION`` are given below.
 
@@ -499,13 +499,14 @@ The fields of ``REVISION`` are given below.
 Bits   Field    Access  Value  Content
 =====  =======  ======  =====  ==========================================
 7:4    major    RO      1      major release number
-3:0    minor    RO      2      minor release number
+3:0    minor    RO      3      minor release number
 =====  =======  ======  =====  ==========================================
 
 ``REVISION`` holds no state. Its bits come from tie cells (section 14.3), so a
 write to it is ignored and its reply carries ``REVISION``, and neither reset
 affects it. Releases 1.0 and 1.1 have no ``REVISION`` and read zero at address
-3, so software can tell them from release 1.2 and later.
+3, so software can tell them from release 1.2 and later. Release 1.2 reads
+0x12.
 
 7.2 Packets
 -----------
@@ -974,10 +975,12 @@ Size                        about 50,000 standard cells planned, ``COLUMNS``    
 Release 1.0 is built from the RTL as it stands. Release 1.1 adds the field
 bias of section 4.4 and is made as a functional ECO on the routed database of
 release 1.0. Release 1.2 adds the ``REVISION`` register and spare cells, and is
-made in the same way on the routed database of release 1.1. The RTL of each
-ECO is a patch applied by make to a copy, after those of the releases before
-it, so the RTL and flow of the earlier releases stay unchanged and their
-databases still rebuild from the same checkout.
+made in the same way on the routed database of release 1.1. Release 1.3 raises
+the default weight and is made with those spares in metal alone on the routed
+database of release 1.2. The RTL of each ECO is a patch applied by make to a
+copy, after those of the releases before it, so the RTL and flow of the
+earlier releases stay unchanged and their databases still rebuild from the
+same checkout.
 
 14.1 Release 1.1
 ----------------
@@ -1102,8 +1105,11 @@ Cell         Count  Names
 
 Every input of a group, the flop's clock, data, scan data and scan enable
 included, is tied to the group's net ``spare_gNN_tie_lo``, which its
-``TIELOx1`` drives, by wires inside the group on M1 and M2. No output is
-connected. The spare flop is no sink of the clock tree, so a fix that uses it
+``TIELOx1`` drives, by wires inside the group's outline on M1 to M4. No output
+is connected. The tie wires were first held to M1 and M2. Routed among the
+held wires of release 1.1 on those two layers alone, the 61 tie nets left 87
+shorts (run V4 of the release 1.2 record), so they use M1 to M4, which a fix
+made with the spares changes anyway (section 14.5). The spare flop is no sink of the clock tree, so a fix that uses it
 connects its clock by metal to the nearest ungated leaf net of its clock, and
 its scan pins into a chain of that clock.
 
@@ -1117,3 +1123,67 @@ group. No other net's wire on M1 to M3 lies over or within 45 nm of a spare's
 pin where such a site exists near the group's place. Spares are excluded from
 every repair, and are counted apart from the design's cells in the size, the
 SLVT share and the scan checks.
+
+Release 1.2 holds 61 groups, 732 cells. Three of them stand in the M6
+crossing bands, because a channel cell in the middle of a band is more than
+30 um from any group outside it.
+
+14.5 Release 1.3
+----------------
+
+Releases 1.2 and 1.3 differ as given below. The refiner starts from the
+MPEG-2 encoder's vector, so a node that software has not programmed should
+stay near that vector unless the picture clearly favours another.
+
+=====================  ==========================================  ==========================================
+Item                   Release 1.2                                 Release 1.3
+=====================  ==========================================  ==========================================
+``WEIGHT`` after a     4                                           16
+ring reset
+
+``REVISION``           0x12                                        0x13
+=====================  ==========================================  ==========================================
+
+A written weight, the field bias, their crossing, the result for a given
+weight and every reset rule are as in release 1.2. After a ring reset the core
+copies the defaults (section 7.3), so a reference that starts before software
+writes the weight is scored with 16.
+
+Release 1.3 is made after the base layers of release 1.2 are on masks. Every
+cell of release 1.2 keeps its master, place and orientation, fill and decaps
+included, and only wires and vias on M1 to M4 and the cuts V1 to V3 change.
+Every layer from V4 up is that of release 1.2, so the fix takes seven masks.
+The RTL change is ``WEIGHT_DEFAULT`` and bit 0 of the revision, and the layout
+makes it with the spare connections given below.
+
+=========================  ===============================================================
+Signal                     Connection in release 1.3
+=========================  ===============================================================
+``u_ring_node.weight[2]``  The net that drove the D pin in release 1.2 goes to
+                           ``spare_g59_nand2_0`` with the ring reset, and
+                           ``spare_g59_inv_0`` drives the D pin from the NAND's output.
+                           The D pin takes D and not in reset, so the bit resets to 0.
+
+``u_ring_node.weight[4]``  That net goes to ``spare_g59_inv_1``, whose output goes to
+                           ``spare_g59_nand2_1`` with the ring reset, and the NAND drives
+                           the D pin. The D pin takes D or in reset, so the bit resets
+                           to 1.
+
+``REVISION`` bit 0         The read path moves from ``u_tie_lo_0`` to ``u_tie_hi_0`` of
+                           its pair, and the tie-low cell is left unloaded.
+=========================  ===============================================================
+
+Both fixes sit at the flop's D pin, after the logic that synthesis built for
+the reset and the write enable, so a write stores what it stored before. The
+ring reset is the synchronized reset, high out of reset, taken from the leaf
+net ``net6831`` of its buffer tree beside the ring node, never from the
+``ring_rst_n`` port. The scan data and scan enable pins are unchanged.
+Group 59 is the whole group nearest the two flops, 13.5 um from their middle
+to its farthest cell. Only the six pins that the fix uses leave its tie net,
+and its other eight cells stay tied.
+
+After the fix 60 groups are whole, 720 cells. Group 59 keeps its two
+``NOR2x1``, the ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4`` and ``SDFHx1``
+tied, for a later fix near the ring node. The largest distance from a logic cell to
+a whole group is given in the release record, since the used group no longer
+counts.
