@@ -389,7 +389,9 @@ the size, the SLVT share and the scan checks.
 
 Release 1.3 uses four gates of group 59, beside the ring node, for its fix
 (the specification, section 14.5). Its other eight cells stay tied, and 60
-groups (720 cells) remain whole for later fixes.
+groups (720 cells) remain whole for later fixes. Every logic cell then lies
+within 30.37 um of a whole group (15.89 um on average), three cells by the
+ring node beyond 30 um, and the rest of group 59 stays nearer them.
 
 10 Estimates
 ============

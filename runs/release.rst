@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Record of the release 1.0 runs of nowra_ime
+.. Record of the release runs of nowra_ime
 .. ============================================================================
 
 ===============
@@ -197,3 +197,27 @@ and its report gives the verdict PASS with the release bars applied.
 
 The figures of release 1.2 and their comparison with release 1.1 are in
 ``runs/spares.rst``, section 5.
+
+6 Release 1.3
+=============
+
+Release 1.3 is built on the release 1.2 layout that make rebuilds. Run M1,
+the whole sign-off of the first release 1.3 layout in the working build,
+passed every check of ``nowra_ime-metal`` but the record, which had no row::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for nowra_ime-metal: run once with --record, and commit it
+    SIGNOFF FAIL nowra_ime-metal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+====  ============================================================  ========  ===============================
+Run   Command                                                       Time      Verdict
+====  ============================================================  ========  ===============================
+M1    ``signoff run signoff/nowra_ime_metal.toml -j 8``             16 min    SIGNOFF FAIL, 29 passed; the
+                                                                              record had no row
+M2    ``signoff run signoff/nowra_ime_metal.toml --record -j 6``    21 min    SIGNOFF PASS, 29 passed; the
+                                                                              record written (16 figures)
+====  ============================================================  ========  ===============================
+
+Run M2, on the same build, wrote the record of ``nowra_ime-metal`` into
+``runs/signoff.csv``. The figures of release 1.3 and their comparison with
+release 1.2 are in ``runs/metal.rst``, section 5.

@@ -32,6 +32,22 @@ nowra_ime-bias,setup_slack_ns,0.042101
 nowra_ime-bias,synth_cells,36193
 nowra_ime-bias,timed_endpoints,38646
 nowra_ime-bias,wire_length_um,832972
+nowra_ime-metal,bench_block_cycles,1360
+nowra_ime-metal,bench_power_from_ns,2705
+nowra_ime-metal,bench_power_to_ns,30920
+nowra_ime-metal,cell_area_um2,7106.32
+nowra_ime-metal,core_area_um2,65847.9
+nowra_ime-metal,die_area_um2,66984
+nowra_ime-metal,excepted_endpoints,996
+nowra_ime-metal,exceptions,10
+nowra_ime-metal,hold_slack_ns,0.008227
+nowra_ime-metal,max_delays_ns,37.829
+nowra_ime-metal,period_ns,0.943
+nowra_ime-metal,power_mw,101.333
+nowra_ime-metal,setup_slack_ns,0.042102
+nowra_ime-metal,synth_cells,36155
+nowra_ime-metal,timed_endpoints,38646
+nowra_ime-metal,wire_length_um,833528
 nowra_ime-spares,bench_block_cycles,1360
 nowra_ime-spares,bench_power_from_ns,2692
 nowra_ime-spares,bench_power_to_ns,30907
