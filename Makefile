@@ -71,9 +71,10 @@ early: flow-ci
 # ECO release 1.1, release 1.2 on top of that and the metal-only release 1.3
 # on release 1.2) to GDS, the hand-off views of releases 1.2 and 1.3, the
 # project's own checks on each and the sign-off command on each configuration,
-# reporting every failure. The sign-off runs go one after the other, for
-# memory.
-signoff: backend eco-timing spares-timing spares-handoff metal-timing handoff
+# reporting every failure. The release 1.3 layout is made from release 1.2
+# alone, so its reference netlist for equivalence is synthesized here. The
+# sign-off runs go one after the other, for memory.
+signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synth handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \

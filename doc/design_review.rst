@@ -341,3 +341,27 @@ MF-5   Runs that start references after a reset without      medium    Each such
        16 they fail, and in the four-state run the outcome             at the default from ``defaults``.                   netlist, and ``make metal-xcheck``
        depends on when the reload crosses.
 =====  ====================================================  ========  ==================================================  ==================================
+
+The figures of the release 1.3 cases are given below, measured on the
+release 1.3 layout of run M1.
+
+============  ========================================  ============================================  ==============================
+Case          Check                                     Result                                        Record
+============  ========================================  ============================================  ==============================
+MF-1          ``ring_reset`` probe                      block-first reference of ``defaults`` at 16   Release 1.3 Fix Record,
+                                                        after 4; passes on the RTL and the final      section 7
+                                                        netlist, fails on the release 1.2 RTL
+
+MF-2          goals and frozen check of the release     1 added and 1 removed (the pair of bit 0),    Release 1.3 Fix Record,
+              1.3 configuration                         0 resized or moved; placement and base        section 4
+                                                        layers 0 changes
+
+MF-3          scratch route and frozen layers           0 router markers on 9 nets, all on M2 to M4;  Release 1.3 Fix Record,
+                                                        V4 to Pad 0 changes                           sections 3 and 4
+
+MF-4          connection stage's check of the cleared   the 5 cleared nets lie on M1 to M4; V4 to     Release 1.3 Fix Record,
+              nets                                      Pad 0 changes                                 sections 1 and 4
+
+MF-5          all runs on the RTL and in gate           12 of 12 runs and 24 of 24 gate simulations   Release 1.3 Fix Record,
+              simulation, the four-state check          pass; ``make metal-xcheck`` passes            section 7
+============  ========================================  ============================================  ==============================

@@ -91,7 +91,7 @@ metal-layout: $(METAL_FINAL_GDS)
 metal-timing: metal-layout
 	$(MAKE) --no-print-directory backend-timing $(METAL_BACKEND) $(METAL_BUILT)
 
-metal-signoff:
+metal-signoff: metal-synth
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_metal
 
 # ----------------------------------------------------------------------------
