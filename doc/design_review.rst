@@ -343,7 +343,7 @@ MF-5   Runs that start references after a reset without      medium    Each such
 =====  ====================================================  ========  ==================================================  ==================================
 
 The figures of the release 1.3 cases are given below, measured on the
-release 1.3 layout of run M1.
+release 1.3 layout of run W1.
 
 ============  ========================================  ============================================  ==============================
 Case          Check                                     Result                                        Record

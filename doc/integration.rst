@@ -43,12 +43,13 @@ Next node or ring controller        ``ring_out_``                   south   ``ri
 2 Hand-off Views
 ================
 
-The views are those of release 1.2. ``make handoff`` builds them from the
-final layout of release 1.2 into ``build/spares/handoff/``, and they are never
+The views are those of release 1.3. ``make handoff`` builds them from the
+final layout of release 1.3 into ``build/metal/handoff/``, and they are never
 committed (``make handoff-views`` writes those of any layout, such as release
-1.0's or 1.1's). They are listed below. The figures in these notes are those of
-run V5, the whole sign-off of release 1.2 from a clean checkout, unless a
-section names another run.
+1.0's or 1.1's, and ``make spares-handoff`` those of release 1.2 into
+``build/spares/handoff/``). They are listed below. The figures in these notes
+are those of run W5, the whole sign-off of release 1.3 from a clean checkout,
+unless a section names another run.
 
 =========================  ==================================================================
 File                       Content
@@ -127,12 +128,12 @@ the registers that launch or capture the ``seed_``, ``fill_``, ``cur_`` and
 same time, and the fetcher, the encoder, the seed source and the front end
 must build their own trees to the same nominal at their port registers, so
 that a hand-off between the stages carries no skew budget. The nominal and
-the figures of the routed block of release 1.2 (run V5, from its clock
+the figures of the routed block of release 1.3 (run W5, from its clock
 report) are given below. Arrivals are in ps from the ``clk`` pin, midway
 between early and late.
 
 ==========================================  ===========  ===========  ================  ================
-Quantity                                    Nominal, SS  Nominal, FF  Run V5, SS        Run V5, FF
+Quantity                                    Nominal, SS  Nominal, FF  Run W5, SS        Run W5, FF
 ==========================================  ===========  ===========  ================  ================
 Arrival at the port registers               300 +- 25    190 +- 25    290.5 to 311.1    183.2 to 197.4
 Mean arrival at the port registers                                    301.3             188.0
@@ -263,8 +264,8 @@ Interface       Edge    Clock               Outside     Inside
 ==============  ======  ==================  ==========  ========
 
 The views present the figures below, read by ``scripts/handoff_table.py``
-from the views of release 1.2 written by ``make handoff`` in run V5
-(``build/spares/handoff/port_timing.txt``). Each is the worst over an
+from the views of release 1.3 written by ``make handoff`` in run W5
+(``build/metal/handoff/port_timing.txt``). Each is the worst over an
 interface's timed ports at SS and FF, in ps from the block's clock pin, at
 20 ps of clock and input slew and 5 fF outside each output. The views carry
 the design's early and late derates in their delay arcs as in their checks.
@@ -276,11 +277,11 @@ Interface       Clock         Inputs   Setup SS  Setup FF  Outputs  Out SS  Out 
 ``fill_``       ``clk``       257/257  26        -13       1/1      552     347     519     424
 ``cur_``        ``clk``       257/257  19        -20       1/1      597     368     424     519
 ``res_``        ``clk``       1/1      -67       -77       116/129  606     368     472     471
-``ring_in_``    ``ring_clk``  17/17    619       295       1/1      378     187     2000    3000
-``ring_out_``   ``ring_clk``  1/1      375       178       17/17    441     221     2000    3000
+``ring_in_``    ``ring_clk``  17/17    620       295       1/1      378     187     2000    3000
+``ring_out_``   ``ring_clk``  1/1      375       178       17/17    442     221     2000    3000
 ``scan_``       ``clk``       16/18    -40       -68       16/16    576     332     472     471
 ``scan_ring_``  ``ring_clk``  1/1      58        27        1/1      168     93      2500    2500
-resets          both          2/2      604       285       0/0
+resets          both          2/2      605       288       0/0
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 
 A setup is negative where the block's clock tree is longer than the input's
@@ -294,8 +295,8 @@ bits ``seed_data[7:5]`` (unread) and ``res_data[127:115]`` (tied low), and
 ``scan_en`` and ``scan_mode``, which ``func`` holds at 0.
 
 Every port of the views of both modes was compared with the block's own
-extracted timing in that mode at SS, TT and FF by ``make handoff-check``
-(run V5): each output's clock-to-output and each input's setup and hold
+extracted timing in that mode at SS, TT and FF by ``make metal-handoff-check``
+(run W5): each output's clock-to-output and each input's setup and hold
 agree within 1% or 5 ps, on 766 of the 786 ports at each corner in each mode.
 The 18 ports above have no arc, in ``shift`` with ``scan_en`` and
 ``scan_mode`` held at 1. The early clock-to-output of ``cur_ready`` and
@@ -321,7 +322,7 @@ the hand-off stage now adds.
 8 Power
 =======
 
-The block's power and supply figures are given below, from run V5. The power
+The block's power and supply figures are given below, from run W5. The power
 is that of the testbench's workload run at TT (0.70 V), with every SRAM charged
 2.5 mW (the specification, section 11.2). The drops of the chip's levels add,
 so the block's own drop is counted against the chip's budget of 3% of the
@@ -330,7 +331,7 @@ supply on each rail.
 ====================================  ==========================================
 Item                                  Figure
 ====================================  ==========================================
-Run                                   V5
+Run                                   W5
 Block at TT, planned                  about 50 mW
 Block at TT, workload run             101.3 mW, of which the SRAMs 60.4 mW
 Own static drop, ``VDD``              2.74% (19.2 mV)
@@ -356,7 +357,7 @@ Every instance must be placed unmirrored, with its origin on the chip's bump
 grid so that these positions fall on the chip's ``VDD`` and ``VSS`` bumps. A
 mirrored or shifted instance puts other straps under the bumps, and its drop
 must then be computed again. The block's sign-off holds its own drop to 3% on
-each rail (the specification, section 11.2), which runs G6, E2 and V5 meet. Since it
+each rail (the specification, section 11.2), which runs G6, E2, V5 and W5 meet. Since it
 takes about 90% of the chip's budget, the chip's own grid and bumps must keep
 their share to about 0.3% where an instance stands.
 

@@ -61,11 +61,20 @@ V7    release 1.2, commit 433b264, make    routed, GDS       +42 ps    0        
       signoff of the three layouts from a
       clean checkout, then the release
       bars (V8)
-M1    release 1.3, spare connections       routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  metal, sections 1 to 7
+W1    release 1.3, spare connections       routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  metal, sections 1 to 7
       on release 1.2, route held to M1
       to M4, whole sign-off
-M2    record of nowra_ime-metal on the     routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  metal; release, section 6
-      build of run M1
+W2    record of nowra_ime-metal on the     routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  metal; release, section 6
+      build of run W1
+W3    make signoff of the four layouts     routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  release, section 6
+      from a clean checkout of 4afe660;
+      release 1.3 without its
+      synthesized netlist
+W4    release bars of nowra_ime-metal      routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  release, section 6
+      on the build of run W1
+W5    release 1.3, commit 435ca04, make    routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  release, section 6; metal
+      signoff of the four layouts from a
+      clean checkout
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
@@ -74,7 +83,7 @@ are the flow's own figures at SS and FF after routing, except in runs G3 and
 G5, which give the sign-off's slack check. DRC in run G2 counts the router's
 markers. In runs E1 and E2 overflow is that of a whole global route of the
 ECO's placement (``make eco-congestion``); the ECO itself is routed
-incrementally. In runs M1 and M2 DRC counts the sign-off's deck and the router's markers of
+incrementally. In runs W1 to W5 DRC counts the sign-off's deck and the router's markers of
 the scratch route, both 0. Release 1.3 keeps the placement of release 1.2,
 and its overflow was not counted again. In runs V2 and V3 slack and hold are the finish stage's own
 figures at SS and FF, and in run V1 the sign-off's slack check. DRC in runs

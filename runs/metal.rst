@@ -42,7 +42,7 @@ this order (``make metal-layout``):
   and routes nothing, since the finish stage of release 1.2 can reroute
   marked nets on M1 to M7 and move cells.
 
-The stages took 0.6 s, 6.2 s, 0.6 s and 4.4 s (run M1). The connection stage
+The stages took 0.6 s, 6.2 s, 0.6 s and 4.4 s (run W1). The connection stage
 logged::
 
     metal: reset net6831 from rebuffer6831 (INVx2_ASAP7_75t_R), 28 pins
@@ -121,7 +121,7 @@ The release 1.3 configuration (``signoff/nowra_ime_metal.toml``, name
 ``nowra_ime-metal``) holds ports, pins, pin order, the outline, the
 placement, the base layers and the clock tree to the final DEF of release
 1.2, and lists V4 and every layer above it under ``layers``, with no
-exception. In run M1 it ended::
+exception. In run W1 it ended::
 
     PASS  frozen       19 of 19 items passed, 134 s
             pass placement: 0 changes
@@ -143,10 +143,10 @@ layer items show that no cell changed.
 =========================
 
 The figures before and after are given below. Release 1.2 is run V7, the
-clean build of commit ``433b264``, and release 1.3 run M1.
+clean build of commit ``433b264``, and release 1.3 run W1.
 
 =======================================  ======================  ======================
-Figure                                   Release 1.2 (V7)        Release 1.3 (M1)
+Figure                                   Release 1.2 (V7)        Release 1.3 (W1)
 =======================================  ======================  ======================
 Setup slack, ``func`` at SS              +42.1 ps                +42.1 ps
 Hold slack, ``func`` at FF               +8.2 ps                 +8.2 ps
@@ -178,7 +178,7 @@ corner and in both modes, are those of release 1.2.
 =============
 
 ``make metal-fix-check`` checks the fix from the two DEFs and the connection
-record. In run M1 it gave::
+record. In run W1 it gave::
 
     PASS fix gates: bits 2 and 4 through spare_g59_inv_0, spare_g59_inv_1, spare_g59_nand2_0, spare_g59_nand2_1 of g59, each old D net on its gate alone
     PASS changed nets: 9 nets with other pins, 4 of them new, as recorded
@@ -247,7 +247,7 @@ RTL and failed at the probe. That copy is not kept.
 
 Synthesis of the patched RTL keeps the 16 tie cells (36,155 cells against
 36,495 for release 1.2, from the same script), ``u_tie_hi_0`` drives bit 0,
-and the equivalence job against the patched RTL passes. In run M1 the
+and the equivalence job against the patched RTL passes. In run W1 the
 sign-off of ``nowra_ime-metal`` passed every check but the record: bench 16
 of 16, gate simulation 24 of 24 on the synthesized and the final netlist,
 mutants 30 of 30 and 20 of 20, coverage 100% of lines and branches,
@@ -259,9 +259,9 @@ timing check in both modes. The record check failed for want of a row::
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for nowra_ime-metal: run once with --record, and commit it
 
-Run M2 wrote that row. ``make handoff`` writes the views of the release 1.3
+Run W2 wrote that row. ``make handoff`` writes the views of the release 1.3
 layout, and ``make metal-handoff-check`` compares both modes with the
-block's own timing, port by port, one corner a session. In run M1 it gave
+block's own timing, port by port, one corner a session. In run W1 it gave
 766 of 786 ports agreeing at SS, TT and FF in each mode, the two resets
 listed and 18 ports without an arc, as in release 1.2.
 

@@ -201,23 +201,62 @@ The figures of release 1.2 and their comparison with release 1.1 are in
 6 Release 1.3
 =============
 
-Release 1.3 is built on the release 1.2 layout that make rebuilds. Run M1,
-the whole sign-off of the first release 1.3 layout in the working build,
-passed every check of ``nowra_ime-metal`` but the record, which had no row::
+Release 1.3 is commit ``435ca04``, built on the release 1.2 layout that make
+rebuilds. Run W1, the whole sign-off of the first release 1.3 layout in the
+working build, passed every check of ``nowra_ime-metal`` but the record,
+which had no row::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for nowra_ime-metal: run once with --record, and commit it
     SIGNOFF FAIL nowra_ime-metal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+Run W2, on the same build, wrote the record of ``nowra_ime-metal`` into
+``runs/signoff.csv``. Run W3 built commit ``4afe660`` from a clean checkout
+(``git archive``, with ``build`` a link to an empty cache folder). It made
+all four layouts, and releases 1.0 to 1.2 passed, but the sign-off of
+release 1.3 failed size, equivalence, gate simulation and the record, since
+no target made the netlist synthesized from the release 1.3 RTL::
+
+    ERROR equiv        0 of 1 items passed, 45 s
+            error run: files.synth: there is no file build/metal/synth/nowra_ime.synth.v
+    SIGNOFF FAIL nowra_ime-metal (not signed off): 26 passed; failed: gatesim, size, equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+The release 1.3 layout starts from release 1.2 and needs no synthesis of its
+own, so the working build had it only from an earlier ``make metal-synth``.
+Commit ``435ca04`` makes ``make signoff`` and ``make metal-signoff`` build it
+first. Run W4 applied the release bars to the working build, and run W5
+repeated run W3 from a clean checkout of ``435ca04``.
+
 ====  ============================================================  ========  ===============================
 Run   Command                                                       Time      Verdict
 ====  ============================================================  ========  ===============================
-M1    ``signoff run signoff/nowra_ime_metal.toml -j 8``             16 min    SIGNOFF FAIL, 29 passed; the
+W1    ``signoff run signoff/nowra_ime_metal.toml -j 8``             16 min    SIGNOFF FAIL, 29 passed; the
                                                                               record had no row
-M2    ``signoff run signoff/nowra_ime_metal.toml --record -j 6``    21 min    SIGNOFF PASS, 29 passed; the
+W2    ``signoff run signoff/nowra_ime_metal.toml --record -j 6``    21 min    SIGNOFF PASS, 29 passed; the
                                                                               record written (16 figures)
+W3    ``make signoff THREADS=8``, commit ``4afe660``                103 min   SIGNOFF PASS for releases 1.0
+                                                                              to 1.2 (29, 30 and 30 passed);
+                                                                              release 1.3 failed for want of
+                                                                              its synthesized netlist
+W4    ``signoff run signoff/nowra_ime_metal.toml --release -j 6``   24 min    SIGNOFF PASS, 30 passed,
+                                                                              release bars
+W5    ``make signoff THREADS=8``, commit ``435ca04``                104 min   SIGNOFF PASS for all four
+                                                                              configurations (29, 30, 30 and
+                                                                              30 passed); ``make signoff: all
+                                                                              passed``
 ====  ============================================================  ========  ===============================
 
-Run M2, on the same build, wrote the record of ``nowra_ime-metal`` into
-``runs/signoff.csv``. The figures of release 1.3 and their comparison with
-release 1.2 are in ``runs/metal.rst``, section 5.
+Run W4 ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nowra_ime-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its report gives the verdict PASS with the release bars applied. In run
+W5 every own check of the four layouts passed as well, among them the fix
+check (8 of 8), the clock arrival change against release 1.2 (-0.06 to 0.00
+ps at SS) and the views check of both modes of release 1.3.
+
+The release 1.3 DEF of runs W1, W3 and W5 has the same SHA-256 digest
+(``1d9fcf65...``), and so have the DEFs of releases 1.1 and 1.2 with those of
+run V7 (``b1c926b8...`` and ``4d22f8b4...``). The figures of release 1.3 and
+their comparison with release 1.2 are in ``runs/metal.rst``, section 5.

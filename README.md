@@ -8,32 +8,35 @@ the best vector of each field and the frame or field decision. It is a flat
 ASAP7 block at 1.06 GHz with 18 `fakeram7_64x256` macros, its own clock tree
 and hold closure.
 
-**Release 1.3** raises the weight that a ring
+**Release 1.3 is commit `435ca04`.** It raises the weight that a ring
 reset loads from 4 to 16 and makes `REVISION` read 0x13, as the first fix made
 with the spares of release 1.2 in metal alone: four gates of one spare group
 on the D pins of two weight registers, and bit 0 of the revision moved to the
 other tie cell of its pair. Every cell of release 1.2 keeps its master, place
 and orientation, and only M1 to M4 and V1 to V3 change, seven masks
-(`eco/`, `runs/metal.rst`). `make signoff` builds all four layouts, release
-1.0 from the released RTL and flow, release 1.1 (commit `05034a9`) on
-release 1.0, release 1.2 (commit `433b264`) on release 1.1 and release 1.3 on
-release 1.2. On the layout of run M1 the release 1.3 configuration passed
-every check but the record, which run M2 wrote (`runs/release.rst`, section
-6). Release 1.0 is commit `b00f218`. The global
+(`eco/`, `runs/metal.rst`). Built from a clean checkout of it, `make signoff`
+builds all four layouts, release 1.0 from the released RTL and flow, release
+1.1 (commit `05034a9`) on release 1.0, release 1.2 (commit `433b264`) on
+release 1.1 and release 1.3 on release 1.2, and ends with all four
+configurations at SIGNOFF PASS (run W5), so releases 1.0, 1.1 and 1.2 still
+rebuild and pass. The record and release runs of release 1.3 pass (runs W2
+and W4, `runs/release.rst`, section 6). Release 1.0 is commit `b00f218`. The global
 route overflow before detailed routing, which the sign-off command does not
 check, stays open (see Status).
 
-![Routed layout of release 1.3 (run M1): the 18 macros in grey, the density of placed cells in blue, the signal wires of every layer in green, and the spare group g59 that the fix uses framed in yellow at the south edge by the ring node](runs/pictures/layout_M1_metal.png)
+![Routed layout of release 1.3 (run W1): the 18 macros in grey, the density of placed cells in blue, the signal wires of every layer in green, and the spare group g59 that the fix uses framed in yellow at the south edge by the ring node](runs/pictures/layout_W1_metal.png)
 
 ## Targets and results
 
-The figures below come from run M1 (the whole sign-off of the first release
-1.3 layout, `runs/metal.rst`), with the project's own checks of that run. Figures marked *estimate* rest on the
+The figures below come from run W5 (`make signoff` in a clean checkout of
+release 1.3, `runs/release.rst`, section 6), with the project's own checks of
+that run, on the release 1.3 layout, which is the same byte for byte as that
+of run W1 (`runs/metal.rst`). Figures marked *estimate* rest on the
 SRAM's typical-only timing view or on the specification's SRAM power
 estimates. The figures of releases 1.0 to 1.2 are in `runs/release.rst`,
 `runs/eco.rst` and `runs/spares.rst`.
 
-| Target | Specification | Measured (run M1, release 1.3) | Status |
+| Target | Specification | Measured (run W5, release 1.3) | Status |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 0.943 ns | setup slack +42 ps, hold +8 ps over every mode and corner (SRAM paths: estimate) | met |
 | Ring clock / scan shift | 5.0 ns / 10 ns | met in `func` and `shift` | met |
@@ -64,8 +67,8 @@ estimates. The figures of releases 1.0 to 1.2 are in `runs/release.rst`,
 
 ## Status
 
-Closed in release 1.3 (runs M1 and M2, `runs/metal.rst`), on the release 1.3
-layout: function with the bench patched for release 1.3 (the
+Closed in release 1.3 (runs W5 and W4, `runs/release.rst`, section 6), on
+the release 1.3 layout: function with the bench patched for release 1.3 (the
 default weight and `REVISION` as parameters, the probe of the ring reset run
 at the new default, the runs that start after a reset without a write, the
 field bias, the SRAM access rule, gate simulation, coverage, mutants), logic
@@ -81,7 +84,8 @@ the groups left whole and their reach, the clock arrival change at every sink
 against release 1.2, clock report per sink class, hold-buffer area, SLVT
 share, floorplan and scan check with the spares apart, scan shift simulation
 of all 17 chains, four-state check, output port loads, and the views of both
-modes against the block's own timing port by port).
+modes against the block's own timing port by port). The same run rebuilt
+releases 1.0, 1.1 and 1.2 and passed their configurations and checks again.
 
 The fix changed the pins of 9 nets, 4 of them new, and routed them on M1 to
 M4 among the held wires of every other net with no router marker. Setup,
