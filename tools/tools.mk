@@ -46,6 +46,16 @@ metal-xcheck: metal-sources
 	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(METAL_RTL)" BENCH_FILES=$(METAL_BENCH) \
 	    POPPY_DIR=$(METAL_DIR)/poppy
 
+# And for the compact derivative of release 1.4, which takes the release 1.3
+# netlist. COMPACT_XCHECK_RTL may name a faulty copy (make compact-checks-bad).
+COMPACT_XCHECK_RTL ?= $(METAL_RTL)
+COMPACT_XCHECK_DIR ?= $(COMPACT_DIR)/poppy
+
+.PHONY: compact-xcheck
+compact-xcheck: metal-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(COMPACT_XCHECK_RTL)" BENCH_FILES=$(METAL_BENCH) \
+	    POPPY_DIR=$(COMPACT_XCHECK_DIR)
+
 # One bench run in four states: make bench-poppy TEST=random SEED=2
 bench-poppy:
 	mkdir -p $(POPPY_DIR)
