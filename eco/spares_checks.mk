@@ -26,7 +26,7 @@ SPARES_CLOCK_FILES   = scripts/clock_report.tcl $(BACKEND_COMMON) $(FLOW_SDC_FIL
 define spares_clock
 	@mkdir -p $(2)
 	CLOCK_DEF=$(1) CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/clock_report.rpt.new CLOCK_SINKS=$(2)/sinks.txt.new \
-	    $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $(2)/clock_report.log 2>&1 \
+	    $(PNR) -threads $(THREADS) scripts/clock_report.tcl > $(2)/clock_report.log 2>&1 \
 	    || { grep -h '^clock report: FAIL' $(2)/clock_report.log; \
 	         test -f $(2)/clock_report.rpt.new && cat $(2)/clock_report.rpt.new; exit 1; }
 	@mv $(2)/clock_report.rpt.new $(2)/clock_report.rpt

@@ -128,7 +128,7 @@ $(eval $(call content_stamp,$(BACKEND_REPORTS)/clock_report.sha256,$(FINAL_DEF) 
 $(CLOCK_REPORT): $(BACKEND_REPORTS)/clock_report.sha256
 	@mkdir -p $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_WORK=$(BACKEND_DIR)/clock CLOCK_REPORT=$@.new \
-	    $(OPENROAD) -threads 8 scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_report.log 2>&1 \
+	    $(PNR) -threads 8 scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_report.log 2>&1 \
 	    || { grep -h '^clock report: FAIL' $(BACKEND_LOGS)/clock_report.log; \
 	         test -f $@.new && cat $@.new; exit 1; }
 	@mv $@.new $@
@@ -157,7 +157,7 @@ scan-sim: $(FINAL_NETLIST)
 own-checks-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 	@mkdir -p $(BACKEND_DIR)/bad
 	! CLOCK_DEF=$(FLOW_DIR)/6_place.def CLOCK_ESTIMATE=1 CLOCK_WORK=$(BACKEND_DIR)/bad/clock \
-	    CLOCK_REPORT=$(BACKEND_DIR)/bad/clock_report.rpt $(OPENROAD) -threads 8 scripts/clock_report.tcl \
+	    CLOCK_REPORT=$(BACKEND_DIR)/bad/clock_report.rpt $(PNR) -threads 8 scripts/clock_report.tcl \
 	    > $(BACKEND_DIR)/bad/clock_report.log 2>&1
 	@grep -h 'FAIL' $(BACKEND_DIR)/bad/clock_report.rpt $(BACKEND_DIR)/bad/clock_report.log | head -5
 	! python3 scripts/check_hold_area.py $(FINAL_DEF) $(CHECK_LEFS) --prefix ''

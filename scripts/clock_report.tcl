@@ -3,7 +3,7 @@
 # Clock insertion and skew per sink class
 # ============================================================================
 
-# openroad -exit scripts/clock_report.tcl, with CLOCK_DEF (routed DEF),
+# Run by the place-and-route tool (make clock-report), with CLOCK_DEF (routed DEF),
 # CLOCK_WORK (scratch folder) and CLOCK_REPORT (report file) set. The layout
 # is extracted with the platform's rules, unless CLOCK_SPEF names parasitics
 # to read, or CLOCK_ESTIMATE=1 times a placed DEF on estimated wires.
@@ -67,7 +67,7 @@ if {$estimate} {
 
 # The rising arrival at a pin, midway between its early and late values. The
 # report is captured at the global level, since inside a procedure the capture
-# comes back empty in openroad.
+# comes back empty.
 proc arrival {pin corner {clock clk}} {
     uplevel #0 [list with_output_to_variable ::arrival_text [list report_arrival -scene $corner -digits 3 $pin]]
     set text $::arrival_text
