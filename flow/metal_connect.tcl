@@ -7,6 +7,9 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/eco_settings.tcl
 
 set_thread_count $threads
+
+# The timer's logic values tell the sense of the ring reset tree's nets
+foreach lib $libs { read_liberty $lib }
 read_db $::env(METAL_START)
 set block [ord::get_db_block]
 
@@ -19,10 +22,7 @@ set weight_flops {
     4 u_ring_node.weight[4]$_DFFE_PP_
 }
 
-# The synchronized ring reset, high out of reset, on the leaf of its buffer
-# tree that feeds the ring node's reply logic. Its wires lie on M1 to M4 and
-# stay beside the ring node, so adding two loads needs no upper layer.
-set reset_net_name   net6831
+set reset_sync_stage {^u_ring_reset_sync\.stage2\y}
 set reset_port       ring_rst_n
 
 set revision_bit     0
@@ -65,7 +65,92 @@ foreach {bit name} $weight_flops {
     puts "metal: bit $bit flop $name D on [$net getName]"
 }
 
-set reset_net [find_or_fail net $reset_net_name]
+# ----------------------------------------------------------------------------
+# Ring reset leaf
+# ----------------------------------------------------------------------------
+
+# The synchronized ring reset, high out of reset, is taken on the leaf of its
+# buffer tree that feeds the ring node's reply logic. Its wires lie on M1 to
+# M4 and stay beside the ring node, so adding two loads needs no upper layer.
+set sync_flops [lmap inst [$block getInsts] {
+    if {![regexp $reset_sync_stage [$inst getName]]} continue
+    set inst
+}]
+if {[llength $sync_flops] != 1} { flow_error "[llength $sync_flops] instances match $reset_sync_stage" }
+set sync_flop [lindex $sync_flops 0]
+set sync_outputs [lmap iterm [$sync_flop getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+}]
+if {[llength $sync_outputs] != 1} { flow_error "[$sync_flop getName] drives [llength $sync_outputs] nets" }
+set sync_output [lindex $sync_outputs 0]
+
+# Buffers and inverters behind the cells that the second stage drives
+set todo {}
+foreach iterm [[$sync_output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+    }
+}
+set seen {}
+set tree_drivers {}
+set leaves {}
+while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        incr branches
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                dict set tree_drivers [[$output getNet] getName] $output
+                lappend todo [$output getNet]
+            }
+        }
+    }
+    if {!$branches && [dict exists $tree_drivers [$net getName]]} { lappend leaves $net }
+}
+
+proc pin_of {iterm} {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Logic values at the drivers under case values, which are taken off after
+proc logic_values {drivers cases} {
+    foreach {object value} $cases { set_case_analysis $value $object }
+    set values [lmap iterm $drivers { sta::pin_sim_logic_value [pin_of $iterm] }]
+    foreach {object value} $cases { unset_case_analysis $object }
+    return $values
+}
+
+# A leaf carries the synchronized reset when it equals the port in scan mode
+# and follows the second stage alone, with the port unknown, in function mode
+set mode_pin  [get_ports scan_mode]
+set port_pin  [get_ports $reset_port]
+set stage_pin [pin_of $sync_output]
+set drivers   [lmap net $leaves { dict get $tree_drivers [$net getName] }]
+set port_low   [logic_values $drivers [list $mode_pin 1 $port_pin 0]]
+set port_high  [logic_values $drivers [list $mode_pin 1 $port_pin 1]]
+set stage_low  [logic_values $drivers [list $mode_pin 0 $stage_pin 0]]
+set stage_high [logic_values $drivers [list $mode_pin 0 $stage_pin 1]]
+set candidates {}
+foreach net $leaves low $port_low high $port_high first $stage_low second $stage_high {
+    if {$low eq "0" && $high eq "1" && $first in {0 1} && $second in {0 1} && $first ne $second} {
+        lappend candidates $net
+    }
+}
+if {[llength $candidates] != 1} {
+    flow_error "[llength $candidates] of [llength $leaves] leaves of the ring reset tree carry the\
+        synchronized reset: [lmap net $candidates { $net getName }]"
+}
+set reset_net [lindex $candidates 0]
+set reset_net_name [$reset_net getName]
+puts "metal: ring reset tree of [$sync_flop getName] has [llength $leaves] leaves, $reset_net_name synchronized"
+
 set port_net [[$block findBTerm $reset_port] getNet]
 if {$reset_net eq $port_net} { flow_error "$reset_net_name is the $reset_port port's net" }
 set reset_driver ""
