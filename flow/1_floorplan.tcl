@@ -138,7 +138,7 @@ dict for {index inst} $window {
         -orientation [dict get $column_orient $half,$ref]
 }
 
-set cur_x [expr {[dict get $column_x 0,1] + $macro_w + $cur_gap}]
+set cur_x [expr {[dict get $column_x 0,1] + $macro_w + $cur_west_gap}]
 set mid_y [expr {$core_y0 + $core_h / 2.0}]
 dict for {index inst} $cur {
     if {$index == 0} {
@@ -160,6 +160,7 @@ check_macros
 # the core edge, that is narrower than the short-row limit, since rows there
 # would get no tap.
 set keepouts {}
+set edge_strips {}
 foreach a $macros {
     lassign [box_of $a] ax0 ay0 ax1 ay1
     foreach b $macros {
@@ -181,11 +182,13 @@ foreach a $macros {
     if {$ax1 < $core_x1 && $core_x1 - $ax1 < $short_row_limit} {
         lappend keepouts [list $ax1 $ay0 $core_x1 $ay1]
     }
-    if {$ay0 > $core_y0 && $ay0 - $core_y0 < $row_height * 2} {
+    if {$ay0 > $core_y0 && $ay0 - $core_y0 < $stack_edge_limit} {
         lappend keepouts [list $ax0 $core_y0 $ax1 $ay0]
+        lappend edge_strips [list $ax0 $core_y0 $ax1 $ay0]
     }
-    if {$ay1 < $core_y1 && $core_y1 - $ay1 < $row_height * 2} {
+    if {$ay1 < $core_y1 && $core_y1 - $ay1 < $stack_edge_limit} {
         lappend keepouts [list $ax0 $ay1 $ax1 $core_y1]
+        lappend edge_strips [list $ax0 $ay1 $ax1 $core_y1]
     }
 }
 foreach box $keepouts {
@@ -208,6 +211,25 @@ tapcell \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo \
     -row_min_width  $short_row_limit
+
+# A strip between a macro and the core edge keeps its rows, whose rails join
+# the grid across the columns, but no tap or end cap under its keep-out
+set strip_taps 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne [$db findMaster $tap_master]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    foreach strip $edge_strips {
+        lassign $strip sx0 sy0 sx1 sy1
+        if {$x0 >= $sx0 - 1e-6 && $x1 <= $sx1 + 1e-6 && $y0 >= $sy0 - 1e-6 && $y1 <= $sy1 + 1e-6} {
+            odb::dbInst_destroy $inst
+            incr strip_taps
+            break
+        }
+    }
+}
+if {[llength $edge_strips]} {
+    puts "floorplan: [llength $edge_strips] strips beside the core edge kept out, $strip_taps taps taken from them"
+}
 
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -301,6 +323,36 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Revision tie pairs
+# ----------------------------------------------------------------------------
+
+# Where the spare stage puts the revision pairs on the routed layout, their
+# cells leave here, after the outline has counted them. Each one's output net
+# stays, with its loads, and the list records what the spare stage restores.
+if {$revision_ties_later} {
+    set ties [open $build_dir/reports/revision_ties.txt w]
+    puts $ties "# cell master output_pin net loads"
+    set taken 0
+    foreach inst [$block getInsts] {
+        if {![regexp $revision_tie_pattern [$inst getName]]} continue
+        set pin ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set pin $iterm }
+        }
+        set net [expr {$pin eq "" ? "NULL" : [$pin getNet]}]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        puts $ties [list [$inst getName] [[$inst getMaster] getName] \
+            [expr {$pin eq "" ? "-" : [[$pin getMTerm] getName]}] $net_name $loads]
+        odb::dbInst_destroy $inst
+        incr taken
+    }
+    close $ties
+    if {$taken != 16} { flow_error "found $taken revision tie cells, expected 16" }
+    puts "floorplan: $taken revision tie cells taken out for the spare stage"
+}
 
 connect_supplies
 set taps 0

@@ -24,7 +24,7 @@ set core_x1 [microns [$core xMax]]
 set macro_w [microns [[$db findMaster $sram_master] getWidth]]
 set west_channel [expr {$core_x0 + $macro_w + $channel_width / 2.0}]
 set east_channel [expr {$core_x1 - $macro_w - $channel_width / 2.0}]
-set pairs [expr {max(1, round(($east_channel - $west_channel) / $strap_pitch))}]
+set pairs [expr {$pdn_pairs > 0 ? $pdn_pairs : max(1, round(($east_channel - $west_channel) / $strap_pitch))}]
 set pair_pitch [expr {($east_channel - $west_channel) / $pairs}]
 set pair_offset [expr {fmod($west_channel - ($pair_gap + $strap_width) / 2.0 - $core_x0, $pair_pitch)}]
 puts [format "pdn: M9 pairs every %.3f um from %.3f um" $pair_pitch [expr {$core_x0 + $pair_offset}]]
@@ -229,7 +229,9 @@ foreach {west east} [list [lindex $macro_columns 0] [lindex $macro_columns 1] \
         foreach shape $mesh_shapes {
             lassign $shape net x0 y0 x1 y1
             if {$net ne $net_name || abs(($y1 - $y0) - $strap_width) > 0.001} continue
-            if {$x0 < [lindex $column 0] || $x1 > [lindex $column 1]} continue
+            # A strap may reach past the column by up to a strap width, to an
+            # M9 strap that overhangs the macro's edge
+            if {$x0 < [lindex $column 0] - $strap_width || $x1 > [lindex $column 1] + $strap_width} continue
             set near [expr {$strap_x + ($from_west ? -1 : 1) * ($strap_width / 2 + $bridge_gap)}]
             set far [expr {$strap_x + ($from_west ? 1 : -1) * $strap_width / 2}]
             set inside [expr {$near + ($from_west ? -1 : 1) * $bridge_overlap}]

@@ -7,7 +7,7 @@ BACKEND_DIR      ?= $(BUILD)/backend
 BACKEND_REPORTS  := $(BACKEND_DIR)/reports
 BACKEND_LOGS     := $(BACKEND_DIR)/logs
 BACKEND_PLACED   ?= $(FLOW_DIR)/6_place.odb
-BACKEND_COMMON    = flow/settings.tcl flow/cts_corners.tcl
+BACKEND_COMMON    = flow/settings.tcl flow/cts_corners.tcl $(FLOW_VARIANT)
 
 FINAL_DEF        ?= $(FLOW_DIR)/final.def
 FINAL_GDS        ?= $(FLOW_DIR)/final.gds
@@ -23,6 +23,9 @@ BACKEND_CELL_GDS  = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 
 export BACKEND_BUILD     = $(abspath $(BACKEND_DIR))
 export BACKEND_PLACED
+# The route stage starts from the tree, or from a derivative's stage after it
+BACKEND_ROUTE_START ?= $(BACKEND_DIR)/5_cts.odb
+export BACKEND_ROUTE_START := $(abspath $(BACKEND_ROUTE_START))
 export BACKEND_FINAL_DEF = $(abspath $(FINAL_DEF))
 
 # $(call backend_step,SCRIPT[,ENVIRONMENT]): a layout script with its log and time
@@ -57,7 +60,7 @@ $(BACKEND_DIR)/5_cts.odb: $(BACKEND_DIR)/cts.sha256
 # allowed. The overflow stands open in signoff/pending.
 ROUTE_ALLOW_OVERFLOW ?= 1
 
-$(eval $(call content_stamp,$(BACKEND_DIR)/route.sha256,$(BACKEND_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTE_ALLOW_OVERFLOW)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/route.sha256,$(BACKEND_ROUTE_START) flow/route.tcl $(BACKEND_COMMON),$(ROUTE_ALLOW_OVERFLOW)))
 $(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/route.sha256
 	$(call backend_step,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW))
 	@grep -h '^route: ' $(BACKEND_LOGS)/route.log
@@ -144,7 +147,8 @@ slvt-share: $(FINAL_DEF)
 # Utilization counts at the start of placement; pins, macros, keep-outs, chains
 # and layers are those of the final layout.
 final-floorplan: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(FLOW_LEFS)) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_VARIANT)) \
+	    $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --start $(FLOW_DIR)/3_pdn.def $(FINAL_DEF)
 
 scan-sim: $(FINAL_NETLIST)
@@ -172,6 +176,8 @@ own-checks-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_CLOCKS  := clk ring_clk
+# Bump lattice of the supply pins, as given to scripts/power_sources.py
+HANDOFF_BUMPS   ?=
 HANDOFF_VIEWS    = nowra_ime.gds nowra_ime.lef nowra_ime_SS.lib nowra_ime_TT.lib nowra_ime_FF.lib \
                    nowra_ime_shift_SS.lib nowra_ime_shift_TT.lib nowra_ime_shift_FF.lib \
                    nowra_ime.v nowra_ime.spef nowra_ime_func.sdc nowra_ime_shift.sdc \
@@ -205,7 +211,7 @@ handoff-views: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS FF,func,func)
 	$(call handoff_session,SS FF,shift,shift)
 	python3 scripts/handoff_lef.py --abstract $(HANDOFF_DIR)/nowra_ime.abstract.lef --def $(FINAL_DEF) \
-	    $(addprefix --clock ,$(HANDOFF_CLOCKS)) --out $(HANDOFF_DIR)/nowra_ime.lef
+	    $(addprefix --clock ,$(HANDOFF_CLOCKS)) $(HANDOFF_BUMPS) --out $(HANDOFF_DIR)/nowra_ime.lef
 	@rm $(HANDOFF_DIR)/nowra_ime.abstract.lef
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/nowra_ime.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/nowra_ime.v

@@ -119,9 +119,13 @@ set macro_spans [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lrange [box_of $inst] 0 2
 }]
+# Where branch_in_centre is set, a branch point takes a pair of the centre
+# region only, between the inner macro columns.
+set centre_half [expr {$centre_x - [microns [$core xMin]] - 2 * $macro_w - $channel_width}]
 proc nearest_pair {x} {
     set best ""
     foreach centre $::pair_centres {
+        if {$::branch_in_centre && abs($centre - $::centre_x) > $::centre_half} continue
         set covered 0
         foreach span $::macro_spans {
             lassign $span x0 y0 x1

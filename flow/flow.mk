@@ -7,7 +7,10 @@ FLOW_DIR       := $(BUILD)/flow
 FLOW_NETLIST   ?= $(SYNTH_NETLIST)
 FLOW_SDC       ?= constraints/func.sdc
 FLOW_SDC_FILES  = $(FLOW_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
-FLOW_COMMON     = flow/settings.tcl
+# A derivative names its settings file in FLOW_VARIANT, which settings.tcl
+# reads last (empty for releases 1.0 to 1.3)
+FLOW_VARIANT   ?=
+FLOW_COMMON     = flow/settings.tcl $(FLOW_VARIANT)
 FLOW_LEFS       = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
@@ -18,6 +21,7 @@ PLACED_PICTURE := $(FLOW_DIR)/placed.png
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST
 export FLOW_SDC
+export FLOW_VARIANT
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -79,7 +83,7 @@ flow-ci: $(FLOW_DIR)/5_stitch.odb check-floorplan
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_VARIANT)) \
 	    $(addprefix --lef ,$(FLOW_LEFS)) --start $(FLOW_DIR)/3_pdn.def $(PLACED_DEF)
 
 flow-picture: $(PLACED_PICTURE)

@@ -11,7 +11,7 @@ file mkdir $reports
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_backend_stage $backend_dir/5_cts.odb
+load_backend_stage [expr {[info exists ::env(BACKEND_ROUTE_START)] ? $::env(BACKEND_ROUTE_START) : "$backend_dir/5_cts.odb"}]
 
 # Gcell edges over capacity, as listed in a congestion report. The report is
 # written only where some edge overflows.
@@ -77,6 +77,12 @@ puts "route: $overflow gcell edges over capacity before detailed route"
 if {$overflow > 0 && !([info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW))} {
     flow_error "global route overflows on $overflow gcell edges"
 }
+# A trial that judges a placement stops here, with the repaired global route
+# saved.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    puts "route: stopped after the global route, as asked"
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Decaps and fill
@@ -101,6 +107,20 @@ detailed_route \
     -bottom_routing_layer M1 \
     -top_routing_layer M7 \
     -verbose 1
+
+# Markers that the router leaves would stop the extraction below, so the
+# marked nets are routed again here, as the finish stage does.
+proc mend_markers {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^violation type: } [read $stream]]
+    close $stream
+    if {!$count} return
+    puts "route: the router left $count markers"
+    set ::fillers {}
+    foreach vt {L R SL} { lappend ::fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+    uplevel #0 [list source [file dirname [info script]]/eco_reroute.tcl]
+}
+mend_markers $reports/7_route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -136,6 +156,7 @@ if {[sta::worst_slack -min] < $routed_hold_margin} {
         -verbose 1
     filler_placement $fill_cells
     connect_supplies
+    mend_markers $reports/7_route_drc.rpt
     extracted_timing "repaired routes"
 }
 

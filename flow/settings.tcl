@@ -57,11 +57,16 @@ set channel_width   20.0
 set stack_gap       1.08
 set bank_gap        1.08
 set cur_gap         1.08
+# Gap between the west inner column and the current-block macros
+set cur_west_gap    1.08
 set macro_halo      1.0
 # The SRAM grid's halo lies inside the rows' halo, so that the rail on the
 # rows' edge beside a macro keeps its stacks
 set sram_grid_halo  0.9
 set short_row_limit 14.0
+# A strip between a macro and the core's top or bottom edge narrower than
+# this is kept out of placement
+set stack_edge_limit 0.54
 set pin_face_width  5.0
 set pin_face_max    30
 
@@ -91,6 +96,9 @@ set strap_width     1.0
 set pair_gap        2.4
 set strap_pitch     12.5
 set strap_offset    6.0
+# Number of M9 pairs between the two channel middles; 0 takes the one nearest
+# to the distance over strap_pitch
+set pdn_pairs       0
 set upper_cut_pitch 0.114
 # M8 mesh over the rows: VDD straps on VDD rails (the first one row above
 # the core's edge), each VSS strap three rows above its VDD strap, a pair in
@@ -141,6 +149,21 @@ set reset_gated_ports {seed_ready fill_ready cur_ready ring_in_ready res_valid r
 set scan_chains     16
 set scan_max_flops  800
 set sync_first_stage {_sync\.stage1\$}
+
+# The clock tree's branch points stand on the strap pair nearest their H
+# position (0), or on the nearest one in the centre region (1)
+set branch_in_centre 0
+
+# The revision register's tie pairs are taken out at the floorplan and put
+# back by the spare stage on the routed layout (1), or placed with the rest (0)
+set revision_ties_later 0
+set revision_tie_pattern {^u_ring_node\.u_revision\.u_tie_(hi|lo)_\d+$}
+
+# A derivative's settings, named by FLOW_VARIANT, are read last and override
+# those above
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}
 
 # ----------------------------------------------------------------------------
 # Common procedures

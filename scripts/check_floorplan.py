@@ -290,6 +290,15 @@ def check_keepouts(checks, layout, masters, settings):
                 gaps.append((overlap_x[0], a[3], overlap_x[1], b[1]))
             if overlap_y[1] > overlap_y[0] and 0 < b[0] - a[2] < limit:
                 gaps.append((a[2], overlap_y[0], b[0], overlap_y[1]))
+    # Strips between a macro and the core's top or bottom edge narrower than
+    # the edge limit are kept out too
+    edge_limit = float(settings.get('stack_edge_limit', 0.54))
+    core = core_box(layout)
+    for b in boxes:
+        if 0 < b[1] - core[1] < edge_limit:
+            gaps.append((b[0], core[1], b[2], b[1]))
+        if 0 < core[3] - b[3] < edge_limit:
+            gaps.append((b[0], b[3], b[2], core[3]))
     open_gaps = [g for g in gaps if not covered(g, layout['blockages'])]
     checks.expect('keep-outs in macro gaps', gaps and not open_gaps,
                   '%d gaps under %.0f um, %d without a placement blockage%s' % (
@@ -449,14 +458,17 @@ def check_layers(checks, layout, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file', help='placed DEF')
-    parser.add_argument('--settings', required=True, help="the flow's settings.tcl")
+    parser.add_argument('--settings', action='append', required=True,
+                        help="the flow's settings.tcl, then a derivative's, whose settings override")
     parser.add_argument('--lef', action='append', required=True, help='LEF with cell and macro sizes')
     parser.add_argument('--start', help='DEF at the start of placement, for utilization')
     args = parser.parse_args()
 
     checks = Checks()
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         masters = read_lefs(args.lef)
         layout = read_def(args.def_file)
         start = read_def(args.start) if args.start else layout

@@ -10,7 +10,10 @@ final DEF. M1 to M8 are obstructed over the whole block. The supply pins are
 the pieces of the M9 straps under the assumed bumps, and the rest of each
 strap is an obstruction.
 
-Usage: handoff_lef.py --abstract RAW.lef --def FINAL.def [--clock PORT]... --out OUT.lef
+Usage: handoff_lef.py --abstract RAW.lef --def FINAL.def [--clock PORT]... [--first-x X --vdd-y Y --vss-y Y]
+       --out OUT.lef
+
+The bump lattice options are those of power_sources.py, with the same defaults.
 """
 
 import argparse
@@ -83,10 +86,10 @@ def read_abstract(path):
     return head.group(1), size, blocks
 
 
-def bump_pieces(die, straps):
+def bump_pieces(die, straps, first):
     """Pin pieces {net: [(x0, y0, x1, y1)]}, strap by strap under each bump."""
     pieces = defaultdict(list)
-    for net, (first_x, first_y) in FIRST.items():
+    for net, (first_x, first_y) in first.items():
         y = first_y
         while y <= die[3]:
             x = first_x
@@ -130,8 +133,12 @@ def main():
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--first-x", type=float, default=FIRST["VDD"][0], help="x of the first bump column, um")
+    parser.add_argument("--vdd-y", type=float, default=FIRST["VDD"][1], help="y of the first VDD bump row, um")
+    parser.add_argument("--vss-y", type=float, default=FIRST["VSS"][1], help="y of the first VSS bump row, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    first = {"VDD": (args.first_x, args.vdd_y), "VSS": (args.first_x, args.vss_y)}
 
     die, def_pins, straps = read_def(args.def_file)
     head, size, blocks = read_abstract(args.abstract)
@@ -171,7 +178,7 @@ def main():
             fail(f"no clock pin {clock}")
 
     # Supply pins under the bumps
-    pieces = bump_pieces(die, straps)
+    pieces = bump_pieces(die, straps, first)
     lines = [head.rstrip("\n")]
     for name, body in kept:
         lines.append(f"  PIN {name}\n{body.rstrip()}\n  END {name}")
