@@ -9,7 +9,12 @@ source [file dirname [info script]]/eco_settings.tcl
 
 set_thread_count $threads
 set ::clock_tree_built 1
-load_backend_stage $eco_dir/eco_2_groute.odb
+# A layout with no patch to place and repair starts from the spare stage
+if {[info exists ::env(SPARES_HOLD_START)]} {
+    load_backend_stage $::env(SPARES_HOLD_START)
+} else {
+    load_backend_stage $eco_dir/eco_2_groute.odb
+}
 set block [ord::get_db_block]
 
 # Every signal net with two or more pins and no wires is routed in a scratch

@@ -101,6 +101,8 @@ if {[dict size $ties] != [llength $revision_pairs]} {
     flow_error "[dict size $ties] tie pairs in the patch, [llength $revision_pairs] places"
 }
 set read_nets 0
+set read_wires_cleared 0
+set unreached_loads {}
 set held_nets {}
 set read_path_nets {}
 foreach pair $revision_pairs {
@@ -114,6 +116,28 @@ foreach pair $revision_pairs {
             flow_error "tie [dict get $tie name] is [dict get $tie master], its place is for $master_name"
         }
         set inst [place_on_fill [dict get $tie name] $master_name $x $y $orient]
+        if {[dict exists $tie existing] && [dict get $tie existing]} {
+            # The layout kept this net, with its loads and no driver. Wires
+            # drawn between the loads alone are cleared, so that the net is
+            # routed again from its tie cell.
+            set net [find_net [dict get $tie net]]
+            if {$net eq "NULL"} { flow_error "net [dict get $tie net] of [dict get $tie name] is not in the layout" }
+            if {[$net getFirstOutput] ne "NULL"} { flow_error "net [$net getName] has a driver already" }
+            [$inst findITerm [dict get $tie pin]] connect $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr read_wires_cleared
+            } else {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst} { lappend unreached_loads [$iterm getInst] }
+                }
+            }
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend read_path_nets [$net getName]
+                incr connected
+            }
+            continue
+        }
         if {[dict get $tie net] eq ""} continue
         set net [odb::dbNet_create $block [dict get $tie net]]
         if {$net eq "NULL"} { flow_error "net [dict get $tie net] exists already" }
@@ -126,6 +150,18 @@ foreach pair $revision_pairs {
     incr read_nets
 }
 puts "spares: [llength $revision_pairs] revision pairs placed, $read_nets read-path nets"
+if {$read_wires_cleared} { puts "spares: wires of $read_wires_cleared read-path nets cleared" }
+
+# A read-path net that had a single load was never routed, so other nets'
+# wires may cover that load's pin. With SPARES_CLEAR_LOADS set, every net
+# with an M1 or M2 wire over such a load is routed again, clock nets apart.
+if {[info exists ::env(SPARES_CLEAR_LOADS)] && $::env(SPARES_CLEAR_LOADS) && [llength $unreached_loads]} {
+    set cleared_nets [clear_wires_over [lsort -unique $unreached_loads] {M1 M2 V1} 0]
+    puts "spares: [llength $cleared_nets] nets with wires over [llength [lsort -unique $unreached_loads]] read-path loads cleared"
+    set stream [open $eco_reports/cleared_nets.txt w]
+    foreach name $cleared_nets { puts $stream $name }
+    close $stream
+}
 
 # ----------------------------------------------------------------------------
 # Spare groups

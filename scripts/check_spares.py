@@ -166,7 +166,7 @@ def spare_groups(components):
     return groups, unknown
 
 
-def check_groups(checks, components, groups, unknown):
+def check_groups(checks, components, groups, unknown, masters=None, span=None):
     whole = {}
     broken = []
     for group, kinds in sorted(groups.items()):
@@ -177,6 +177,12 @@ def check_groups(checks, components, groups, unknown):
                 faults.append(f'{kind} is a {cell["master"]}')
             if cell['x'] is None:
                 faults.append(f'{kind} not placed')
+        if span is not None and not faults:
+            boxes = [box(components[name], masters) for name in kinds.values()]
+            width = max(b[2] for b in boxes) - min(b[0] for b in boxes)
+            height = max(b[3] for b in boxes) - min(b[1] for b in boxes)
+            if width > span + 1e-6 or height > span + 1e-6:
+                faults.append(f'cells spread over {width:.2f} x {height:.2f} um, more than {span:.1f} um')
         if faults:
             broken.append(f'g{group}: ' + ', '.join(faults))
         else:
@@ -191,7 +197,8 @@ def check_groups(checks, components, groups, unknown):
           + (f', numbers {listed(gaps)} unused' if gaps else ''))
     problems = broken + [f'{name} fits no group' for name in sorted(unknown)]
     checks.expect('spare groups', bool(groups) and not problems,
-                  f'{len(whole)} whole groups of {len(SPARE_KINDS)} cells' if not problems
+                  f'{len(whole)} whole groups of {len(SPARE_KINDS)} cells'
+                  + (f', each within {span:.1f} um' if span is not None else '') if not problems
                   else f'{len(problems)} faults: ' + '; '.join(problems[:6]))
     return whole
 
@@ -290,7 +297,7 @@ def check_tie_nets(checks, components, nets, directions, groups):
                   else f'{len(problems)} faults: ' + '; '.join(problems[:6]))
 
 
-def check_revision(checks, components, nets, directions, masters, start, value):
+def check_revision(checks, components, nets, directions, masters, start, value, start_nets=None):
     pairs = defaultdict(dict)
     for name in components:
         match = REVISION_CELL.match(name)
@@ -345,11 +352,18 @@ def check_revision(checks, components, nets, directions, masters, start, value):
             for cell, pin in loads:
                 master = components.get(cell, {}).get('master')
                 direction = directions.get(master, {}).get(pin)
-                if cell == 'PIN' or direction != 'INPUT' or cell.startswith('spare_') \
-                        or not (REPLY_LOGIC.match(cell) or cell not in start):
+                # Where the start layout kept the read path without its tie
+                # cells, the loads are those it lists on the net
+                if start_nets is not None:
+                    outside = (cell, pin) not in start_nets.get(net, ())
+                else:
+                    outside = not (REPLY_LOGIC.match(cell) or cell not in start)
+                if cell == 'PIN' or direction != 'INPUT' or cell.startswith('spare_') or outside:
                     wrong.append(f'{cell}/{pin}')
             if wrong:
                 problems.append(f'bit {bit} net {net} reaches {listed(wrong, 3)}, outside the reply logic')
+            if start_nets is not None and set(start_nets.get(net, ())) - set(loads):
+                problems.append(f'bit {bit} net {net} lost loads of the start layout')
             drivers_on = [f'{cell}/{pin}' for cell, pin in nets[net] if cell in pair.values()]
             print(f'  bit {bit}: {" ".join(drivers_on)} on {net} to {len(loads)} load(s): '
                   + ', '.join(f'{cell}/{pin}' for cell, pin in loads))
@@ -358,6 +372,211 @@ def check_revision(checks, components, nets, directions, masters, start, value):
         problems.append(f'unexpected revision bits {extra}')
     checks.expect('revision ties', not problems,
                   f'{REVISION_BITS} pairs side by side, read path on the cells of 0x{value:02x}' if not problems
+                  else f'{len(problems)} faults: ' + '; '.join(problems[:6]))
+
+
+# ----------------------------------------------------------------------------
+# Wires at spare pins and tie wires
+# ----------------------------------------------------------------------------
+
+CLEARANCE_LAYERS = ('M1', 'M2', 'M3')
+VIA_NAME = re.compile(r'^VIA(\d)(\d)$')
+
+
+def placed_boxes(master, x, y, orient, dbu):
+    """Signal pin shapes and M2 obstructions of a placed cell, by pin name
+    (None for the obstructions), in database units."""
+    width, height = master['size']
+    rects = [(None, rect) for rect in master.get('obs', []) if rect[0] == 'M2']
+    for pin in master['pins'].values():
+        if pin['use'] not in ('POWER', 'GROUND'):
+            rects += [(pin['name'], rect) for rect in pin['rects']]
+    boxes = []
+    for pin, (_, x0, y0, x1, y1) in rects:
+        if orient in ('FN', 'S'):
+            x0, x1 = width - x1, width - x0
+        if orient in ('FS', 'S'):
+            y0, y1 = height - y1, height - y0
+        if orient not in ('N', 'FN', 'S', 'FS'):
+            raise LayoutError(f'orientation {orient} is not handled')
+        boxes.append((pin, (int(round(x + x0 * dbu)), int(round(y + y0 * dbu)),
+                            int(round(x + x1 * dbu)), int(round(y + y1 * dbu)))))
+    return boxes
+
+
+def read_site_layers(path):
+    """Groups that the site report places clear of M1 and M2 alone."""
+    lower = set()
+    for line in open(path):
+        match = re.match(r'^group g(\d+) +\S+ +clear of (M\d)-(M\d)', line)
+        if match and match.group(3) != CLEARANCE_LAYERS[-1]:
+            lower.add(match.group(1))
+    return lower
+
+
+def read_via_rects(lef_paths, dbu):
+    """Metal pads of every via that the LEF files define, in database units."""
+    vias = {}
+    for path in lef_paths:
+        via = layer = None
+        for line in open(path):
+            words = line.replace(';', ' ').split()
+            if not words:
+                continue
+            if words[0] == 'VIA' and len(words) > 1:
+                via, layer = words[1], None
+                vias[via] = []
+            elif via and words[0] == 'LAYER':
+                layer = words[1]
+            elif via and layer and words[0] == 'RECT' and re.match(r'M\d+$', layer):
+                vias[via].append((layer, tuple(int(round(float(value) * dbu)) for value in words[1:5])))
+            elif via and words[0] == 'END' and len(words) > 1 and words[1] == via:
+                via = None
+    return vias
+
+
+def pin_wires(def_path, lef_paths, nets, groups, margin, lower=frozenset()):
+    """Wires of other nets on M1 to M3 over or within margin (nm) of a
+    spare's signal pin or M2 obstruction, or of the pin of a revision tie cell
+    off the read path, as (cell, pin, net, layer). A spare's own tie net is
+    not another net. Groups in lower are held clear of M1 and M2 alone, as
+    their sites were chosen. Returns the pins looked at, the count of unused
+    tie cells and the wires found."""
+    from spare_sites import read_def as read_wires, read_lefs, shapes_over
+    geometry, _ = read_lefs(lef_paths)
+    with open(def_path) as stream:
+        units = next(re.finditer(r'^UNITS DISTANCE MICRONS (\d+)', stream.read(100000), re.M), None)
+    if units is None:
+        raise LayoutError(f'{def_path} gives no UNITS')
+    layout = read_wires(def_path, read_via_rects(lef_paths, int(units.group(1))))
+    dbu = layout['dbu']
+    reach = int(round(margin * dbu / 1000))
+    net_of = {(cell, pin): net for net, pins in nets.items() for cell, pin in pins}
+
+    cells = {}
+    for group, kinds in groups.items():
+        for name in kinds.values():
+            cells[name] = ({TIE_NET.format(group=group)}, CLEARANCE_LAYERS[:2] if group in lower else CLEARANCE_LAYERS)
+    unused = 0
+    for name in layout['components']:
+        match = REVISION_CELL.match(plain(name))
+        if match:
+            net = net_of.get((plain(name), REVISION_TIES[match.group(1)][1]))
+            if net is None or len(nets[net]) < 2:
+                cells[plain(name)] = (set(), CLEARANCE_LAYERS)
+                unused += 1
+    placed = {plain(name): component for name, component in layout['components'].items()}
+
+    checked = set()
+    found = []
+    for name, (allowed, held) in sorted(cells.items()):
+        component = placed[name]
+        for pin, shape in placed_boxes(geometry[component['master']], component['x'], component['y'],
+                                       component['orient'], dbu):
+            own = allowed | ({net_of[(name, pin)]} if (name, pin) in net_of else set())
+            checked.add((name, pin))
+            near = (shape[0] - reach, shape[1] - reach, shape[2] + reach, shape[3] + reach)
+            for layer, _, net in sorted(shapes_over(layout['shapes'], near, held)):
+                if plain(net) not in own:
+                    found.append((name, pin, plain(net), layer))
+    return checked, unused, found
+
+
+def check_pin_clearance(checks, def_path, lef_paths, nets, groups, margin, lower=frozenset()):
+    """No wire of another net near a spare pin or an unused tie pin, as
+    pin_wires finds them."""
+    checked, unused, found = pin_wires(def_path, lef_paths, nets, groups, margin, lower)
+    problems = {}
+    layers = Counter()
+    for name, pin, net, layer in found:
+        if (name, pin) not in problems:
+            problems[(name, pin)] = f'{name}/{pin or "M2 obstruction"}: {net} on {layer}'
+            layers[layer] += 1
+    if problems:
+        print('  pins with another net\'s wire near: ' + ', '.join(f'{count} on {layer}'
+                                                               for layer, count in sorted(layers.items())))
+    checks.expect('pin clearance', bool(checked) and unused and not problems,
+                  f'{len(checked)} pins of {len(groups)} groups and {unused} unused tie cells, no other net\'s wire '
+                  f'within {margin} nm on M1 to M3 ({len(lower)} groups on M1 and M2, as placed)' if not problems
+                  else f'{len(problems)} faults: ' + '; '.join(sorted(problems.values())[:6]))
+
+
+def net_statements(path, names):
+    """Text of the NETS statement of each named net."""
+    text = open(path).read()
+    match = re.search(r'^NETS\s+\d+\s*;(.*?)^END NETS', text, re.M | re.S)
+    if not match:
+        raise LayoutError(f'{path} has no NETS section')
+    found = {}
+    for statement in match.group(1).split(';'):
+        words = statement.split(None, 2)
+        if len(words) >= 2 and words[0] == '-' and plain(words[1]) in names:
+            found[plain(words[1])] = statement
+    return found, int(re.search(r'^UNITS DISTANCE MICRONS (\d+)', text, re.M).group(1))
+
+
+def route_extent(statement):
+    """Highest metal level and every point of a net's wires, or None for a
+    net without wires."""
+    routed = re.search(r'\+\s+(?:ROUTED|FIXED|COVER)\s', statement)
+    if not routed:
+        return None
+    top = 0
+    points = []
+    for part in re.split(r'\+\s+(?:ROUTED|FIXED|COVER)\s+|\bNEW\s+', statement[routed.start():])[1:]:
+        words = part.split()
+        if not words or not re.match(r'M\d+$', words[0]):
+            raise LayoutError(f'cannot read wire {part.strip()[:60]!r}')
+        top = max(top, int(words[0][1:]))
+        previous = None
+        for item in re.finditer(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+'
+                                r'(-?\d+)\s+(-?\d+)\s*\)|(\b[A-Za-z]\w*)', part[len(words[0]):]):
+            if item.group(1) is not None:
+                x = previous[0] if item.group(1) == '*' else int(item.group(1))
+                y = previous[1] if item.group(2) == '*' else int(item.group(2))
+                previous = (x, y)
+                points.append(previous)
+            elif item.group(3) is not None:
+                x0, y0, x1, y1 = (int(item.group(index)) for index in range(3, 7))
+                points += [(previous[0] + x0, previous[1] + y0), (previous[0] + x1, previous[1] + y1)]
+            else:
+                via = VIA_NAME.match(item.group(7))
+                if not via:
+                    raise LayoutError(f'cannot read {item.group(7)} in wire {part.strip()[:60]!r}')
+                top = max(top, int(via.group(1)), int(via.group(2)))
+    return top, points
+
+
+def check_tie_wires(checks, def_path, components, masters, groups, top_layer):
+    """Every tie net's wires lie inside its group's outline and on top_layer
+    or below."""
+    names = {TIE_NET.format(group=group): group for group in groups}
+    statements, scale = net_statements(def_path, set(names))
+    top_level = int(top_layer[1:])
+    problems = []
+    levels = Counter()
+    for net, group in sorted(names.items()):
+        if net not in statements:
+            problems.append(f'no net {net}')
+            continue
+        extent = route_extent(statements[net])
+        if extent is None:
+            problems.append(f'{net} has no wires')
+            continue
+        top, points = extent
+        levels[top] += 1
+        boxes = [box(components[name], masters) for name in groups[group].values()]
+        x0, y0 = min(b[0] for b in boxes) - 1e-3, min(b[1] for b in boxes) - 1e-3
+        x1, y1 = max(b[2] for b in boxes) + 1e-3, max(b[3] for b in boxes) + 1e-3
+        outside = [(x / scale, y / scale) for x, y in points
+                   if not (x0 <= x / scale <= x1 and y0 <= y / scale <= y1)]
+        if outside:
+            problems.append(f'{net} leaves its group at ({outside[0][0]:.3f}, {outside[0][1]:.3f})')
+        if top > top_level:
+            problems.append(f'{net} reaches M{top}')
+    print('  tie nets by highest layer: ' + ', '.join(f'M{level} {count}' for level, count in sorted(levels.items())))
+    checks.expect('tie wires', bool(names) and not problems,
+                  f'{len(names)} tie nets inside their groups on M1 to {top_layer}' if not problems
                   else f'{len(problems)} faults: ' + '; '.join(problems[:6]))
 
 
@@ -403,6 +622,13 @@ def main():
     parser.add_argument('--start', required=True, help='final DEF of the release the ECO starts from')
     parser.add_argument('--revision', required=True, type=lambda text: int(text, 0),
                         help='value the revision ties must read, such as 0x12')
+    parser.add_argument('--group-span', type=float, help='largest side of a group\'s outline, um')
+    parser.add_argument('--pin-clearance', type=int,
+                        help='distance of other nets\' M1 to M3 wires from spare and tie pins, nm')
+    parser.add_argument('--tie-wires', help='highest layer of the tie wires, which stay inside their group')
+    parser.add_argument('--sites', help='site report, whose groups placed clear of M1 and M2 alone keep that')
+    parser.add_argument('--read-loads-from-start', action='store_true',
+                        help='the read path reaches the loads that the start layout lists on its nets')
     args = parser.parse_args()
 
     checks = Checks()
@@ -410,17 +636,23 @@ def main():
         masters = read_masters(args.lef)
         directions = read_pin_directions(args.lef)
         components, nets = read_def(args.def_file)
-        start, _ = read_def(args.start, with_nets=False)
+        start, start_nets = read_def(args.start, with_nets=args.read_loads_from_start)
         kinds = {name: kind for name, _, _, kind in classify(
             [(name, cell['master']) for name, cell in components.items()], masters)}
         start_kinds = {name: kind for name, _, _, kind in classify(
             [(name, cell['master']) for name, cell in start.items()], masters)}
 
         groups, unknown = spare_groups(components)
-        whole = check_groups(checks, components, groups, unknown)
+        whole = check_groups(checks, components, groups, unknown, masters, args.group_span)
         check_reach(checks, components, masters, kinds, whole)
         check_tie_nets(checks, components, nets, directions, groups)
-        check_revision(checks, components, nets, directions, masters, start, args.revision)
+        if args.tie_wires:
+            check_tie_wires(checks, args.def_file, components, masters, groups, args.tie_wires)
+        check_revision(checks, components, nets, directions, masters, start, args.revision,
+                       start_nets if args.read_loads_from_start else None)
+        if args.pin_clearance is not None:
+            check_pin_clearance(checks, args.def_file, args.lef, nets, groups, args.pin_clearance,
+                                read_site_layers(args.sites) if args.sites else frozenset())
         check_change(checks, components, kinds, start, start_kinds)
     except (OSError, LayoutError, KeyError, ValueError, IndexError) as error:
         checks.expect('inputs', False, f'cannot run: {type(error).__name__}: {error}')

@@ -110,8 +110,12 @@ def read_lefs(paths):
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)\s*(\S*)\s*\)')
 
 
-def read_def(path):
-    layout = {'rows': [], 'components': {}, 'pins': {}, 'shapes': defaultdict(list)}
+# Clock nets' M3 shapes, entered a second time under a layer name of their own
+CLOCK_M3 = 'M3 of clock nets'
+
+
+def read_def(path, via_rects=None):
+    layout = {'rows': [], 'components': {}, 'pins': {}, 'shapes': defaultdict(list), 'clock_nets': set()}
     section = None
     net = None
     last_layer = None
@@ -167,8 +171,12 @@ def read_def(path):
             elif section == 'nets':
                 if line.startswith('- '):
                     net = line.split()[1]
+                    if '+ USE CLOCK' in line:
+                        layout['clock_nets'].add(net)
                     continue
-                read_route(layout['shapes'], net, line)
+                if '+ USE CLOCK' in line:
+                    layout['clock_nets'].add(net)
+                read_route(layout['shapes'], net, line, via_rects)
     return layout
 
 
@@ -181,7 +189,7 @@ def add_component(layout, text):
                                       'y': int(match.group(3)), 'orient': match.group(4)}
 
 
-def read_route(shapes, net, line):
+def read_route(shapes, net, line, via_rects=None):
     words = line.replace('+ ROUTED', 'NEW').replace('+ FIXED', 'NEW').split()
     if not words or words[0] != 'NEW':
         return
@@ -209,6 +217,11 @@ def read_route(shapes, net, line):
         coordinates = coordinates[1:]
     if tail and tail[0] not in (';',) and re.match(r'\S*VIA\S*|\S*via\S*', tail[0]):
         x, y = coordinates[-1]
+        # A via of the technology LEF takes its own pads where they are given
+        if via_rects is not None and tail[0] in via_rects:
+            for via_layer, (x0, y0, x1, y1) in via_rects[tail[0]]:
+                add_shape(shapes, via_layer, (x + x0, y + y0, x + x1, y + y1), net)
+            return
         box = (x - 20, y - 20, x + 20, y + 20)
         add_shape(shapes, layer, box, net)
         add_shape(shapes, f'M{level + 1}', box, net)
@@ -368,7 +381,7 @@ def slots(sites, width, row_low, row_high, first_low, first_high, centre):
     return found
 
 
-def build_group(target, radius, sites, masters, shapes, allowed, layers, tries=200):
+def build_group(target, radius, sites, masters, shapes, allowed, layers, tries=200, skip_blocked=False):
     """A whole group near target, or None. Its flop goes on the nearest clean
     free run, and every other cell on the nearest clean free run to the flop
     within a window of a few rows."""
@@ -388,6 +401,10 @@ def build_group(target, radius, sites, masters, shapes, allowed, layers, tries=2
             break
         info = sites.rows[row]
         x = sites.x0 + first * sites.step
+        # Near a macro corner the nearest anchors can all lie in a keep-out
+        # and use up every try, so with skip_blocked they are passed over
+        if skip_blocked and not allowed((x, info['y'], x + width_of['flop'] * sites.step, info['y'] + sites.height)):
+            continue
         master = masters['SDFHx1' + LIB]
         if not clean(master, x, info['y'], info['orient'], sites, shapes, layers):
             continue
@@ -558,6 +575,16 @@ def main():
     parser.add_argument('--pair-prefix', default='u_ring_node.u_revision.u_tie_')
     parser.add_argument('--ring', default='u_ring_node.')
     parser.add_argument('--max-groups', type=int, default=90)
+    parser.add_argument('--channel-bands', action='store_true',
+                        help='give every channel a group inside each M6 band that crosses it')
+    parser.add_argument('--channel-counts', action='store_true',
+                        help='report the groups between the macro columns of each channel, mouths included, '
+                             'and the mean reach')
+    parser.add_argument('--skip-blocked', action='store_true',
+                        help='pass over flop sites inside a keep-out or band without counting them as tries')
+    parser.add_argument('--clock-m3-clear', action='store_true',
+                        help='keep a group placed clear of M1 and M2 alone clear of clock nets on M3 too, '
+                             'since no clock net may be routed again')
     args = parser.parse_args()
 
     masters, pitch = read_lefs(args.lef)
@@ -568,6 +595,12 @@ def main():
     dbu = layout['dbu']
     sites = Sites(layout, masters)
     shapes = layout['shapes']
+    lower_layers = ('M1', 'M2')
+    if args.clock_m3_clear:
+        for entries in shapes.values():
+            entries.extend([(CLOCK_M3, box, net) for layer, box, net in entries
+                            if layer == 'M3' and net in layout['clock_nets']])
+        lower_layers = ('M1', 'M2', CLOCK_M3)
     rows = sites.rows
     core = (sites.x0, rows[0]['y'], sites.x0 + rows[0]['count'] * sites.step, rows[-1]['y'] + sites.height)
     macros = macros_of(layout, masters)
@@ -602,13 +635,19 @@ def main():
     def in_band(box):
         return any(overlaps(box, band) for band in bands)
 
-    def place_group(target, radius_steps, origin, band_allowed=False):
-        choices = [(WIRE_LAYERS, allowed), (('M1', 'M2'), allowed)]
+    def inside_band(box):
+        return in_band(box) and clear_of_macros(box)
+
+    def place_group(target, radius_steps, origin, band_allowed=False, band_only=False):
+        choices = [(WIRE_LAYERS, allowed), (lower_layers, allowed)]
         if band_allowed:
-            choices += [(WIRE_LAYERS, clear_of_macros), (('M1', 'M2'), clear_of_macros)]
+            choices += [(WIRE_LAYERS, clear_of_macros), (lower_layers, clear_of_macros)]
+        if band_only:
+            choices = [(WIRE_LAYERS, inside_band), (lower_layers, inside_band)]
         for layers, where in choices:
             for radius in radius_steps:
-                found = build_group(target, radius, sites, masters, shapes, where, layers)
+                found = build_group(target, radius, sites, masters, shapes, where, layers,
+                                    skip_blocked=args.skip_blocked)
                 if found is None:
                     continue
                 placed, footprint, crowding, fill = found
@@ -649,6 +688,12 @@ def main():
             if any(band[0] <= target[0] <= band[2] and band[1] <= target[1] <= band[3] for band in bands):
                 continue
             place_group(target, (6, 12, 18), 'channel')
+        # Groups inside each M6 band across the channel
+        if args.channel_bands:
+            for band in bands:
+                low, high = max(band[1], y0), min(band[3], y1)
+                if band[0] <= middle <= band[2] and high > low:
+                    place_group((middle, (low + high) // 2), (6, 12, 18), 'channel', band_only=True)
 
     # Groups added where a logic cell is still out of reach
     limit = (args.reach - args.reach_margin) * dbu
@@ -718,7 +763,9 @@ def main():
         stream.write(f'spare sites: {len(groups)} groups, {len(pairs)} revision pairs\n')
         for group in groups:
             x0, y0, x1, y1 = group['footprint']
-            stream.write(f'group {group["name"]} {group["origin"]:8s} clear of {"-".join(group["layers"][::len(group["layers"]) - 1])} '
+            layers = [layer for layer in group['layers'] if layer != CLOCK_M3]
+            clock = ' and clock M3' if CLOCK_M3 in group['layers'] else ''
+            stream.write(f'group {group["name"]} {group["origin"]:8s} clear of {"-".join(layers[::len(layers) - 1])}{clock} '
                          f'{"in a band " if group["in_band"] else ""}'
                          f'({x0 / dbu:8.3f} {y0 / dbu:8.3f}) ({x1 / dbu:8.3f} {y1 / dbu:8.3f}) '
                          f'M1/M2 shapes over {group["crowding"]:3d}, fill {len(group["fill"])}\n')
@@ -731,6 +778,13 @@ def main():
                          f'{points[index, 1] / dbu:8.3f}) to group {groups[nearest[index]]["name"]}\n')
         for line_text in log:
             stream.write(line_text + '\n')
+        if args.channel_counts:
+            for index, (x0, y0, x1, y1) in enumerate(channels):
+                inside = [group for group in groups if x0 <= group['footprint'][0] and group['footprint'][2] <= x1]
+                stream.write(f'channel {index} ({x0 / dbu:8.3f} {y0 / dbu:8.3f}) ({x1 / dbu:8.3f} {y1 / dbu:8.3f}) '
+                             f'{len(inside)} groups, {sum(group["in_band"] for group in inside)} in a band: '
+                             f'{" ".join(group["name"] for group in inside)}\n')
+            stream.write(f'spare sites: mean reach {distance.mean() / dbu:.2f} um\n')
         stream.write(f'spare sites: largest reach {distance.max() / dbu:.2f} um over {len(points)} logic cells\n')
     print(open(args.report).read().splitlines()[0])
     print(f'spare sites: largest reach {distance.max() / dbu:.2f} um over {len(points)} logic cells')
