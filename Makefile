@@ -35,13 +35,17 @@ include eco/metal.mk
 include eco/metal_layout.mk
 include eco/metal_checks.mk
 
+# Release 1.4 compact derivative
+include compact/compact.mk
+
 .PHONY: all test ci signoff signoff-function eco-function spares-ci metal-ci equiv-placed early clean
 all: place
 
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci equiv-placed early check-floorplan
+ci: model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci equiv-placed early check-floorplan \
+    compact-ci
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
@@ -67,14 +71,16 @@ equiv-placed: flow-ci
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the committed files: the four layouts (release 1.0, its
-# ECO release 1.1, release 1.2 on top of that and the metal-only release 1.3
-# on release 1.2) to GDS, the hand-off views of releases 1.2 and 1.3, the
-# project's own checks on each and the sign-off command on each configuration,
-# reporting every failure. The release 1.3 layout is made from release 1.2
-# alone, so its reference netlist for equivalence is synthesized here. The
-# sign-off runs go one after the other, for memory.
-signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synth handoff
+# Whole sign-off from the committed files: the five layouts (release 1.0, its
+# ECO release 1.1, release 1.2 on top of that, the metal-only release 1.3 on
+# release 1.2 and the compact derivative of release 1.4 from the release 1.3
+# netlist) to GDS, the hand-off views of releases 1.2, 1.3 and 1.4, the
+# project's own checks on each and the sign-off command on each
+# configuration, reporting every failure. The release 1.3 layout is made from
+# release 1.2 alone, so its reference netlist for equivalence is synthesized
+# here. The sign-off runs go one after the other, for memory.
+signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synth handoff \
+         compact-spares-layout compact-handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
@@ -95,6 +101,11 @@ signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synt
 	$(MAKE) --no-print-directory metal-xcheck || failed="$$failed metal-xcheck"; \
 	signoff run signoff/nowra_ime_metal.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_metal \
 	    || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory -k compact-own-checks || failed="$$failed compact-own-checks"; \
+	$(MAKE) --no-print-directory compact-spares-check || failed="$$failed compact-spares-check"; \
+	$(MAKE) --no-print-directory compact-handoff-check || failed="$$failed compact-handoff-check"; \
+	signoff run signoff/nowra_ime_compact.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_compact \
+	    || failed="$$failed signoff-compact"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 
