@@ -29,6 +29,10 @@ COMPACT_STAGE_ENV      = ECO_BUILD=$(abspath $(COMPACT_LAYOUT)) ECO_START=$(absp
                          ECO_KEEP_CLOCK_WIRES=1 FLOW_BUILD=$(abspath $(COMPACT_FLOW)) \
                          FLOW_NETLIST=$(COMPACT_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT)
 
+# The routed derivative, its DEF and the list of the tie cells taken out come
+# from the stages of release 1.0 run on the derivative's folders
+$(COMPACT_START) $(COMPACT_START_DEF) $(COMPACT_TIES): compact-routed
+
 # ----------------------------------------------------------------------------
 # Patch and sites
 # ----------------------------------------------------------------------------
@@ -199,3 +203,18 @@ compact-spares-check-bad: $(COMPACT_FINAL_DEF) $(COMPACT_ROUTED_NETS)
 	$(call compact_refused,$(COMPACT_FROZEN_CHECK),clock_rerouted,wires)
 	$(call compact_refused,$(COMPACT_FROZEN_CHECK),net_rerouted,wires)
 	@echo "compact spares checks: every faulty copy refused"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The routed derivative with its spare flops and revision pairs marked
+COMPACT_PICTURE       := $(COMPACT_LAYOUT)/reports/layout.png
+
+.PHONY: compact-picture
+compact-picture: $(COMPACT_PICTURE)
+
+$(eval $(call content_stamp,$(COMPACT_LAYOUT)/reports/picture.sha256,$(COMPACT_FINAL_DEF) scripts/layout_picture.py))
+$(COMPACT_PICTURE): $(COMPACT_LAYOUT)/reports/picture.sha256
+	python3 scripts/layout_picture.py --def $(COMPACT_FINAL_DEF) $(addprefix --lef ,$(BACKEND_LEFS)) \
+	    --mark '^spare_g[0-9]+_flop$$' --mark 'u_revision\.u_tie_hi' --width 800 --out $@

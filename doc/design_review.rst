@@ -15,7 +15,8 @@ The release 1.1 change (specification, section 14) was reviewed in the same
 way against the released design, which gave the cases ECO-1 to ECO-5, and the
 release 1.2 change (specification, sections 14.2 to 14.4) gave the cases SP-1
 to SP-5, and the release 1.3 fix (specification, section 14.5) the cases MF-1
-to MF-5.
+to MF-5. The cases CD-1 to CD-5 come from the plan of the compact derivative
+of release 1.4 (specification, section 14.6).
 
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
@@ -364,4 +365,83 @@ MF-4          connection stage's check of the cleared   the 5 cleared nets lie o
 
 MF-5          all runs on the RTL and in gate           12 of 12 runs and 24 of 24 gate simulations   Release 1.3 Fix Record,
               simulation, the four-state check          pass; ``make metal-xcheck`` passes            section 7
+============  ========================================  ============================================  ==============================
+
+The cases of the compact derivative are given below with their fixes. Its
+layout runs are named as in the Release 1.4 Derivative Record, and the
+project's own checks are those that run on the derivative's final layout.
+
+=====  ====================================================  ========  ==================================================  ==================================
+ID     Failing case                                          Severity  Fix                                                 Covered by
+=====  ====================================================  ========  ==================================================  ==================================
+CD-1   The bump lattice of release 1.3 (columns from x =     high      The derivative's lattice starts its columns at x =  sign-off (ir) on each rail, with
+       8.2 um, rows from y = 25 um for ``VDD`` and 50 um               20 um, its ``VDD`` rows at y = 12.5 um and its      the feed points of the
+       for ``VSS``) gives the 295.0 by 197.4 um die 24                 ``VSS`` rows at y = 37.5 um, which gives 24 bumps   derivative's lattice
+       ``VDD`` bumps but 18 ``VSS`` bumps, since the fourth            on each rail and a column over each macro column.
+       ``VSS`` row at y = 200 um is off the die. Its last              The starts are options of the feed point script
+       column, at x = 258.2 um, stands in the east channel,            (specification, section 14.6.3).
+       so the east outer macro column has no bump above it.
+
+CD-2   The flow of release 1.0 leaves 34 output port nets    medium    Release 1.1's rule becomes a stage of the           the stage's own check, the port
+       that also drive cells inside the block. Release 1.1             derivative's flow after the tree's port buffers.    load check on the final DEF, and
+       fixed them as an ECO on the routed layout, so a                 Inner loads move ahead of an existing port buffer,  the views check of both modes
+       layout made afresh from the flow has them again, and            and every other such port gets a buffer of its own  against the block's own timing,
+       the chip's load on such a port loads paths inside               at its pin. The stage stops if any output port net  port by port
+       the block (OUT-1).                                              still drives a cell inside the block
+                                                                       (specification, section 14.6.6).
+
+CD-3   In release 1.2 the channel cells at the ends of each  medium    The spare stage of release 1.2 runs on the routed   spares check on the final DEF:
+       channel are reached by groups on the core's top and             derivative with groups in every channel, at its     whole groups, reach from every
+       bottom rows, in the 9.5 um above and below the                  mouths, in its middle rows and in each M6 band      logic cell, tie wires, pin
+       stacks. The derivative keeps 2.4 um there, kept out             that crosses it, on fill sites clear of other       clearance and change size
+       over the macro columns, and a cell in the middle of             nets' M1 to M3 wires at the pins. Tie wires stay
+       an M6 band is more than 30 um from any group outside            inside each group on M1 to M4, routed among held
+       it, so the stage of release 1.2 would leave channel             wires, and no placed cell moves (specification,
+       cells beyond the 30 um reach.                                   section 14.6.7).
+
+CD-4   The channel middles of the derivative are 206.34 um   medium    The derivative fixes 16 pairs by a setting of its   the grid stage's pair pitch and
+       apart. The grid's rule rounds this over the 12.5 um             own, 12.896 um apart, with a pair's middle at the   first pair, and the sign-off's
+       strap pitch to 17 pairs at 12.138 um, which puts the            die centre (specification, section 14.6.4).         static drop (ir) at the clock root
+       die centre, where the clock root and trunk stand,
+       midway between two pairs. The root is then 6.1 um
+       from either pair's middle instead of within the
+       1.7 um that feeds its rails from both sides.
+
+CD-5   Laid out afresh, the placer puts the 16 revision tie  medium    The revision tie cells leave at the floorplan,      spares check (revision ties) on
+       cells where their loads pull them, and the unused               after the outline has counted them, and the spare   the final DEF, pairs side by side
+       cell of each pair has none, so the pairs no longer              stage puts them back side by side with the unused   with the read path on the cells of
+       stand side by side and a later fix cannot move a bit            pin clear. ``REVISION`` numbers the function, so    0x13, and the register 3 reads of
+       in metal alone. Numbered by layout, the derivative              both layouts of release 1.4 read 0x13               the bench in gate simulation of
+       would also need a new ``REVISION`` value and an RTL             (specification, sections 7.1 and 14.6.7).           the derivative's final netlist
+       change for a function that is the same.
+=====  ====================================================  ========  ==================================================  ==================================
+
+The figures of the derivative's cases are given below, from the routed
+derivative and its sign-off (runs C10 and C12).
+
+============  ========================================  ============================================  ==============================
+Case          Check                                     Result                                        Record
+============  ========================================  ============================================  ==============================
+CD-1          sign-off (ir) with the derivative's feed  24 bumps on each rail; drop 2.20% on          Release 1.4 Derivative
+              points                                    ``VDD`` and 2.50% on ``VSS`` at 100.6 mW,     Record, section 2.3
+                                                        after the current-block macros moved 5.13 um
+                                                        east (3.51% and 5.46% before)
+
+CD-2          port stage, port load check, views check  2 port nets with their loads moved, 34 ports  Release 1.4 Derivative
+                                                        with a buffer of their own; port loads 167    Record, section 3
+                                                        of 167; views 766 of 786 ports agree in both
+                                                        modes at SS, TT and FF, 2 resets listed, 18
+                                                        without an arc
+
+CD-3          spares check                              52 whole groups, 8 and 10 in the channels;    Release 1.4 Derivative
+                                                        every logic cell within 28.00 um; all pins    Record, section 3
+                                                        45 nm clear on M1 to M3; 0 cells moved
+
+CD-4          grid stage and sign-off (ir)              16 pairs every 12.896 um from x = 3.941 um;   Release 1.4 Derivative
+                                                        drop at the clock root 1.95% on ``VDD``,      Record, section 2.3
+                                                        1.16% on ``VSS``
+
+CD-5          spares check (revision ties), register 3  8 pairs side by side, read path on the cells  Release 1.4 Derivative
+              reads                                     of 0x13; gate simulation of the final         Record, section 3
+                                                        netlist 24 of 24
 ============  ========================================  ============================================  ==============================

@@ -25,7 +25,9 @@ adds the read-only ``REVISION`` register at address 3 and spare cells, as an
 ECO on the routed layout of release 1.1 in the same way. Release 1.3 raises
 the default weight from 4 to 16 and reads 0x13 in ``REVISION``. It is made
 with the spares of release 1.2 in M1 to M4 and V1 to V3 alone, so its base
-layers and every layer from V4 up are those of release 1.2.
+layers and every layer from V4 up are those of release 1.2. Release 1.4 keeps
+that layout and adds ``nowra_ime-compact``, a smaller layout of the same
+function, 295.002 by 197.370 um (section 11).
 
 Every instance sits between the stages listed below.
 
@@ -222,6 +224,8 @@ field mode and returns them on a read, so such software must write bits 7 to
 Software can tell the releases apart by reading register 3 of a node. Release
 1.3 returns ``REVISION`` there as 0x13 (major 1 in bits 7 to 4 and minor 3 in
 bits 3 to 0) and release 1.2 as 0x12, while releases 1.0 and 1.1 return zero.
+Both layouts of release 1.4 return 0x13, because ``REVISION`` numbers the
+function and both carry that of release 1.3.
 A write to register 3 is ignored in every release, and its reply carries the
 same value as a read. A fix made in metal alone also changes ``REVISION``, by
 moving the connection of a bit to the other tie cell of its pair (the
@@ -411,7 +415,126 @@ The SRAM has a typical view only, so the figures below rest on that view, with
 The GDS holds no layout for the SRAMs, because the kit's ``fakeram7_64x256``
 has none. The chip merges the memory's own layout in their place.
 
-11 Not Checked
+11 Compact Derivative
+=====================
+
+``nowra_ime-compact`` is the second layout of release 1.4. It is the netlist of
+release 1.3 laid out afresh on a 3:2 outline at 60% utilization (the
+specification, section 14.6), with the function, ports, registers, clocks,
+resets and port budgets of release 1.3. The rules of sections 3 to 10 hold for
+the derivative. Their figures are those of the layout of release 1.3, and the
+derivative's own are given in this section. Eight instances of the derivative
+take 70,076 um2 less than eight of release 1.3.
+
+11.1 Outline
+------------
+
+The outline of the derivative is given below with that of release 1.3, from
+the block's lower left corner. Both have the same macro arrangement, with
+20 um channels, and the derivative's centre region between the inner columns
+is 119.84 um wide instead of 141.28 um.
+
+========================  ======================================  ======================================
+Item                      Release 1.3                             Derivative
+========================  ======================================  ======================================
+Die                       316.44 x 211.68 um, 66,984 um2          295.002 x 197.370 um, 58,224.5 um2
+Core                      314.28 x 209.52 um at (1.08, 1.08)      292.842 x 195.210 um at (1.08, 1.08)
+Macro columns, west edge  x = 1.08, 54.33, 228.86 and 282.11 um   x = 1.08, 54.33, 207.42 and 260.67 um
+Macro rows, south edge    y = 10.66, 58.51, 106.42 and 154.27 um  y = 3.50, 51.36, 99.26 and 147.12 um
+========================  ======================================  ======================================
+
+11.2 Pins
+---------
+
+The pins keep the sides, layers, shapes and bit order of release 1.3 (section
+3). Only their spans follow the shorter edges, as given below from the
+derivative's first floorplan run. ``clk`` stays at the centre of the south
+edge and the ``fill_`` and ``seed_`` pins over the centre region.
+
+=======  =====  ===============================================  ======  ==========================
+Edge     Layer  Ports                                            Pins    Span along the edge
+=======  =====  ===============================================  ======  ==========================
+north    M5     ``fill_``                                        258     x = 87.8 to 207.3 um
+north    M5     ``seed_``                                        66      x = 129.8 to 164.2 um
+west     M6     ``cur_``                                         258     y = 74.0 to 123.3 um
+east     M6     ``res_``                                         130     y = 86.3 to 111.1 um
+south    M5     ``ring_in_``                                     18      x = 112.9 to 140.5 um
+south    M5     ``ring_rst_n``, ``ring_clk``                     2       x = 142.1 and 143.7 um
+south    M5     ``clk``                                          1       x = 147.52 um
+south    M5     ``rst_n``, ``scan_en``, ``scan_mode``            3       x = 151.2 to 154.0 um
+south    M5     ``scan_ring_in``, ``scan_ring_out``              2       x = 155.4 and 156.8 um
+south    M5     ``ring_out_``                                    18      x = 158.2 to 182.2 um
+south    M5     ``scan_in``, ``scan_out``                        32      x = 7.4 to 287.6 um
+top      M9     ``VDD``, ``VSS``                                 56      pieces of the straps under
+                                                                         the bumps (section 11.3)
+=======  =====  ===============================================  ======  ==========================
+
+The 56 supply pieces are those of the lattice of section 11.3 on the
+derivative's grid (24 on ``VDD`` and 32 on ``VSS``). Each ``VDD`` bump covers
+one strap of its net, and the 8 ``VSS`` bumps of the columns at x = 170 and
+220 um each cover two.
+
+11.3 Bumps
+----------
+
+The derivative has a bump lattice of its own, with the pitch and pads of
+section 8, placed so that each rail has 24 bumps and each macro column a
+column of bumps above it. The bump centres are given below, from the block's
+lower left corner.
+
+========  ================================  ==============================
+Rail      Bump centres (um)                 Bumps
+========  ================================  ==============================
+``VDD``   x = 20 + 50 i, y = 12.5 + 50 j    24, for i = 0 to 5, j = 0 to 3
+``VSS``   x = 20 + 50 i, y = 37.5 + 50 j    24, for i = 0 to 5, j = 0 to 3
+========  ================================  ==============================
+
+The columns stand at x = 20, 70, 120, 170, 220 and 270 um. ``VSS`` again lies
+half a pitch above ``VDD``, so the chip's bump grid serves both layouts. On
+that grid a derivative instance has its origin 11.8 um further west and
+12.5 um further north than a release 1.3 instance would, modulo the 50 um
+pitch. It must also be placed unmirrored. The block's own drop on the routed
+derivative is 2.20% on ``VDD`` and 2.50% on ``VSS`` at 100.6 mW
+(run C12), and it counts against the chip's 3% on each rail as in
+section 8.
+
+11.4 Views
+----------
+
+The views of the derivative are written from its final layout into
+``build/compact/handoff/`` and are never committed. They are read as those of
+section 2 and are listed below.
+
+=========================  ==================================================================
+File                       Content
+=========================  ==================================================================
+``nowra_ime.gds``          layout with the standard cells' layouts merged
+``nowra_ime.lef``          abstract with the derivative's outline, pins and obstructions
+``nowra_ime_SS.lib``       timing model of ``func`` at SS (0.63 V, 100 C)
+``nowra_ime_TT.lib``       timing model of ``func`` at TT (0.70 V, 25 C)
+``nowra_ime_FF.lib``       timing model of ``func`` at FF (0.77 V, 0 C)
+``nowra_ime_shift_*.lib``  timing models of ``shift`` at SS, TT and FF
+``nowra_ime.v``            final netlist, without fill and tap cells
+``nowra_ime.spef``         parasitics of the final layout
+``nowra_ime_func.sdc``     constraints of ``func`` as the chip reads them
+``nowra_ime_shift.sdc``    constraints of ``shift`` as the chip reads them
+``clock_report.rpt``       clock insertion, skew and slew per sink class at SS and FF
+``port_timing.txt``        setup and clock-to-output of the models per interface
+=========================  ==================================================================
+
+The clock nominal of section 4 holds for the derivative. Its port registers
+see the clock at 295.4 to 315.0 ps at SS and 187.8 to 205.0 ps at FF, with
+insertion at most 324.1 ps and 205.0 ps (run C12). In both modes 766 of the
+786 ports agree with the block's own timing at SS, TT and FF, the two resets
+are listed as in section 7, and 18 ports have no arc. The worst
+clock-to-output per interface at SS is 633 ps on ``seed_``, 635 ps on
+``fill_``, 706 ps on ``cur_`` and 669 ps on ``res_`` (``port_timing.txt``).
+
+The derivative's spare groups follow section 9 and the specification, section
+14.6.7. It has 52 groups, and every logic cell lies within 28.00 um of a whole
+group.
+
+12 Not Checked
 ==============
 
 The items below were not checked, for the reasons given.

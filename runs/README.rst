@@ -75,6 +75,27 @@ W4    release bars of nowra_ime-metal      routed, GDS       +42 ps    0        
 W5    release 1.3, commit 435ca04, make    routed, GDS       +42 ps    0        +8 ps    -               0      35,116 um2  release, section 6; metal
       signoff of the four layouts from a
       clean checkout
+C1    compact derivative, first            global route      +33 ps    0        +12 ps   108 edges       -      -           compact, section 2.1
+      floorplan, 16 M9 pairs
+C2    west branch points on a centre       global route      +22 ps    0        +12 ps   68 edges        -      -           compact, section 2.1
+      strap pair
+C3    routability-driven global placement  global route      +20 ps    0        +12 ps   135 edges       -      -           compact, section 2.2
+C4    window macro pin faces at 50%        global route      +25 ps    0        +12 ps   77 edges        -      -           compact, section 2.2
+      density
+C5    C2 routed; drop 3.51% / 5.46%        routed            +45 ps    0        +12 ps   68 edges        0      -           compact, section 2.3
+C6    18 M9 pairs; drop 11.3% / 27.7%      routed            +31 ps    0        +12 ps   90 edges        0      -           compact, section 2.3
+C7    C6 with the channel bridges          routed            +31 ps    0        +12 ps   90 edges        0      -           compact, section 2.3
+      mended; drop 5.15% / 27.7%
+C8    16 pairs, current-block macros       routed            +42 ps    0        +10 ps   70 edges        0      -           compact, section 2.3
+      5.13 um east; drop 2.20% / 2.50%
+C9    C8 with the stacks 1.2 um from two   routed            +39 ps    0        +6 ps    42 edges        0      -           compact, section 2.4
+      pin edges removed; drop VSS 3.10%
+C10   C8 rebuilt, the routed derivative    routed            +38 ps    0        +13 ps   70 edges        0      -           compact, section 2
+C11   spare stage as first written         spares            +38 ps    0        +13 ps   -               0      -           compact, section 3
+C12   spare stage with pins cleared of     routed, GDS       +42 ps    0        +10 ps   70 edges        0      35,124 um2  compact, section 3;
+      M3; whole sign-off                                                                                                     release, section 7
+C13   record of nowra_ime-compact on the   routed, GDS       +42 ps    0        +10 ps   -               0      35,124 um2  release, section 7
+      build of run C12
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
@@ -84,7 +105,10 @@ G5, which give the sign-off's slack check. DRC in run G2 counts the router's
 markers. In runs E1 and E2 overflow is that of a whole global route of the
 ECO's placement (``make eco-congestion``); the ECO itself is routed
 incrementally. In runs W1 to W5 DRC counts the sign-off's deck and the router's markers of
-the scratch route, both 0. Release 1.3 keeps the placement of release 1.2,
+the scratch route, both 0. In runs C1 to C4, C6, C7, C9, C10 and C11 slack
+and hold are the flow's own figures at SS and FF, and in runs C5, C8, C12 and
+C13 the sign-off's; overflow is the count before detailed routing, and
+DRC the router's markers after the route stage's reroute. Release 1.3 keeps the placement of release 1.2,
 and its overflow was not counted again. In runs V2 and V3 slack and hold are the finish stage's own
 figures at SS and FF, and in run V1 the sign-off's slack check. DRC in runs
 V2 and V4 counts the router's markers in the scratch route, and in run V3

@@ -24,9 +24,15 @@ this order (``make metal-layout``):
 
 * ``flow/metal_connect.tcl`` reads the final database of release 1.2 and
   finds by name the D pins of ``u_ring_node.weight[2]`` and ``[4]`` and their
-  nets, the ring reset leaf net ``net6831`` (driven by the inverter
-  ``rebuffer6831``, never the ``ring_rst_n`` port), the ``REVISION`` pair of
-  bit 0, and the whole spare group nearest the middle of the two flops. It
+  nets, the ``REVISION`` pair of bit 0, and the whole spare group nearest the
+  middle of the two flops. The ring reset leaf net ``net6831`` (driven by the
+  inverter ``rebuffer6831``, never the ``ring_rst_n`` port) was named in the
+  stage as first written. Since release 1.4 the stage finds it by query: of
+  the leaves of the buffer tree behind ``u_ring_reset_sync.stage2``, the one
+  that equals ``ring_rst_n`` in scan mode and follows the second stage in
+  function mode, and it fails on none or several. Rerun so on the release
+  1.2 database, it wrote the same connected DEF and the same final DEF
+  (``1d9fcf65...``), and run X1 rebuilt it so from a clean checkout. It
   checks that none of the five existing nets that it changes has a wire or
   via from V4 up, moves pins between nets, creates four nets, and clears the
   wires of every net whose pins changed. It creates, removes, moves or

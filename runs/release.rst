@@ -260,3 +260,49 @@ The release 1.3 DEF of runs W1, W3 and W5 has the same SHA-256 digest
 (``1d9fcf65...``), and so have the DEFs of releases 1.1 and 1.2 with those of
 run V7 (``b1c926b8...`` and ``4d22f8b4...``). The figures of release 1.3 and
 their comparison with release 1.2 are in ``runs/metal.rst``, section 5.
+
+7 Release 1.4
+=============
+
+Release 1.4 adds the compact derivative ``nowra_ime-compact``
+(``runs/compact.rst``) and changes no layout of releases 1.0 to 1.3. Run
+C12, the whole sign-off of the derivative in the working build, passed 28
+checks and failed the record, which had no row for the new configuration.
+Run C13 wrote that row into ``runs/signoff.csv``.
+
+====  ==============================================================  ========  ===============================
+Run   Command                                                         Time      Verdict
+====  ==============================================================  ========  ===============================
+C12   ``signoff run signoff/nowra_ime_compact.toml -j 8``             19 min    SIGNOFF FAIL, 28 passed; the
+                                                                                record had no row
+C13   ``signoff run signoff/nowra_ime_compact.toml --record -j 8``    22 min    SIGNOFF PASS, 28 passed; the
+                                                                                record written (16 figures)
+====  ==============================================================  ========  ===============================
+
+Run C13 ended::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nowra_ime-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock report of every release now runs on the place-and-route tool. Its
+extraction equals the finish stage's SPEF, and it annotates both corners,
+where the open timer had read the SPEF for the slow corner alone and timed
+FF without wire parasitics. Run K1 ran it by hand on the final DEFs of the
+four released layouts in the working build, which have the digests of those
+of run W5, and on the open timer again for comparison. The release 1.3
+figures move as below; releases 1.1 and 1.2 read the same within 0.1 ps, and
+every figure stays within its limit.
+
+=========================  ==========================  ==========================
+Figure                     Open timer (run W5)         Place-and-route tool (K1)
+=========================  ==========================  ==========================
+Insertion SS / FF          321.4 / 197.8 ps            319.5 / 200.3 ps
+Skew SS / FF               69.7 / 48.8 ps              73.2 / 48.4 ps
+SRAM lead SS / FF          40.0 / 23.7 ps              41.2 / 26.0 ps
+Port registers SS          290.5 to 311.1 ps           285.8 to 306.2 ps
+Port registers FF          183.2 to 197.4 ps           186.8 to 200.3 ps
+=========================  ==========================  ==========================
+
+On the new tool the clock arrival change of release 1.3 against release 1.2
+reads 0.00 to +0.02 ps at SS, and that of release 1.2 against 1.1 -0.10 to
++0.44 ps.

@@ -32,6 +32,22 @@ nowra_ime-bias,setup_slack_ns,0.042101
 nowra_ime-bias,synth_cells,36193
 nowra_ime-bias,timed_endpoints,38646
 nowra_ime-bias,wire_length_um,832972
+nowra_ime-compact,bench_block_cycles,1360
+nowra_ime-compact,bench_power_from_ns,2705
+nowra_ime-compact,bench_power_to_ns,30920
+nowra_ime-compact,cell_area_um2,7114.31
+nowra_ime-compact,core_area_um2,57165.7
+nowra_ime-compact,die_area_um2,58224.5
+nowra_ime-compact,excepted_endpoints,996
+nowra_ime-compact,exceptions,10
+nowra_ime-compact,hold_slack_ns,0.009994
+nowra_ime-compact,max_delays_ns,37.829
+nowra_ime-compact,period_ns,0.943
+nowra_ime-compact,power_mw,100.61
+nowra_ime-compact,setup_slack_ns,0.042174
+nowra_ime-compact,synth_cells,36155
+nowra_ime-compact,timed_endpoints,38646
+nowra_ime-compact,wire_length_um,803534
 nowra_ime-metal,bench_block_cycles,1360
 nowra_ime-metal,bench_power_from_ns,2705
 nowra_ime-metal,bench_power_to_ns,30920
