@@ -25,7 +25,6 @@ export BACKEND_BUILD     = $(abspath $(BACKEND_DIR))
 export BACKEND_PLACED
 # The route stage starts from the tree, or from a derivative's stage after it
 BACKEND_ROUTE_START ?= $(BACKEND_DIR)/5_cts.odb
-export BACKEND_ROUTE_START := $(abspath $(BACKEND_ROUTE_START))
 export BACKEND_FINAL_DEF = $(abspath $(FINAL_DEF))
 
 # $(call backend_step,SCRIPT[,ENVIRONMENT]): a layout script with its log and time
@@ -62,7 +61,7 @@ ROUTE_ALLOW_OVERFLOW ?= 1
 
 $(eval $(call content_stamp,$(BACKEND_DIR)/route.sha256,$(BACKEND_ROUTE_START) flow/route.tcl $(BACKEND_COMMON),$(ROUTE_ALLOW_OVERFLOW)))
 $(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/route.sha256
-	$(call backend_step,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW))
+	$(call backend_step,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) BACKEND_ROUTE_START=$(abspath $(BACKEND_ROUTE_START)))
 	@grep -h '^route: ' $(BACKEND_LOGS)/route.log
 
 $(eval $(call content_stamp,$(BACKEND_DIR)/finish.sha256,$(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
