@@ -57,6 +57,12 @@ C10   C8 rebuilt                                           67 / 70    +26 / +12 
 2.1 Clock branch points (C1, C2)
 --------------------------------
 
+The congestion map of the first placed derivative after global routing is
+``runs/pictures/congestion_C1_compact.png``. Of its 108 edges over capacity,
+55 lay at the pin face of the east inner column in bank 0 (x = 239 um, y =
+119 to 168 um), 18 at the pin face of the current-block macros and 17 in the
+centre; release 1.0 had 12, 6 and 1 there.
+
 The first placed derivative met setup after global routing (+14.8 ps) but
 missed hold by 21.6 ps at FF, on 91 endpoints. Every worst path was a
 ``cur_data`` input into ``u_fill_ctrl.block_write_data``, whose clock came
