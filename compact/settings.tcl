@@ -30,3 +30,7 @@ set revision_ties_later 1
 # the root across the inner column at the bank 0 band, and the global route
 # then slowed that arm by 38 ps at FF. They stand in the centre region.
 set branch_in_centre 1
+
+# Run C8 left a short at the pin face of the east inner column after the
+# detailed route, which stops the route stage's extraction
+set route_mend_markers 1

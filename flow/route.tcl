@@ -108,9 +108,11 @@ detailed_route \
     -top_routing_layer M7 \
     -verbose 1
 
-# Markers that the router leaves would stop the extraction below, so the
-# marked nets are routed again here, as the finish stage does.
+# Where route_mend_markers is set, markers that the router leaves, which
+# would stop the extraction below on a short, are mended here as the finish
+# stage mends them.
 proc mend_markers {report} {
+    if {!$::route_mend_markers} return
     set stream [open $report]
     set count [regexp -all -line {^violation type: } [read $stream]]
     close $stream

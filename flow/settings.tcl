@@ -143,6 +143,9 @@ set gr_adjustment   0.25
 # From the second reroute of a marked net on, its cells within eco_reach of
 # the marker move
 set eco_reach       2.0
+# The route stage reroutes the nets that the router marks before it
+# extracts (1), or leaves them to the finish stage (0)
+set route_mend_markers 0
 
 set reset_gated_ports {seed_ready fill_ready cur_ready ring_in_ready res_valid ring_out_valid}
 
