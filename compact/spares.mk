@@ -29,10 +29,6 @@ COMPACT_STAGE_ENV      = ECO_BUILD=$(abspath $(COMPACT_LAYOUT)) ECO_START=$(absp
                          ECO_KEEP_CLOCK_WIRES=1 FLOW_BUILD=$(abspath $(COMPACT_FLOW)) \
                          FLOW_NETLIST=$(COMPACT_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT)
 
-# The routed derivative, its DEF and the list of the tie cells taken out come
-# from the stages of release 1.0 run on the derivative's folders
-$(COMPACT_START) $(COMPACT_START_DEF) $(COMPACT_TIES): compact-routed
-
 # ----------------------------------------------------------------------------
 # Patch and sites
 # ----------------------------------------------------------------------------
@@ -144,8 +140,12 @@ $(COMPACT_FINAL_GDS): $(COMPACT_LAYOUT)/gds.sha256
 	    > $(COMPACT_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(COMPACT_LAYOUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(COMPACT_LAYOUT)/logs/gds.log
 
+# The routed derivative, its DEF and the list of the tie cells taken out come
+# from the stages of release 1.0 run on the derivative's folders, in a make
+# of their own, before the spare stage reads them
 .PHONY: compact-spares-layout
-compact-spares-layout: $(COMPACT_FINAL_GDS)
+compact-spares-layout: compact-routed
+	@$(MAKE) --no-print-directory $(COMPACT_FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Own checks
