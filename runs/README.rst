@@ -96,6 +96,16 @@ C12   spare stage with pins cleared of     routed, GDS       +42 ps    0        
       M3; whole sign-off                                                                                                     release, section 7
 C13   record of nowra_ime-compact on the   routed, GDS       +42 ps    0        +10 ps   -               0      35,124 um2  release, section 7
       build of run C12
+C14   release bars of nowra_ime-compact    routed, GDS       +42 ps    0        +10 ps   -               0      35,124 um2  release, section 7
+      on the build of run C12
+X1    clean make signoff, commit 084f8a0   -                 -         -        -        -               -      -           release, section 7
+X2    clean make signoff, commit 1153a40   routed (1.0)      -         -        -        -               -      -           release, section 7
+X3    clean make signoff, commit ae357f6   routed (1.0 to    -         -        -        -               -      -           release, section 7
+                                           1.3)
+X4    release 1.4, commit 7e67adf, make    routed, GDS       +42 ps    0        +10 ps   70 edges        0      35,124 um2  release, section 7; compact
+      signoff of the five layouts from a
+      clean checkout; figures of the
+      derivative
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
@@ -106,8 +116,8 @@ markers. In runs E1 and E2 overflow is that of a whole global route of the
 ECO's placement (``make eco-congestion``); the ECO itself is routed
 incrementally. In runs W1 to W5 DRC counts the sign-off's deck and the router's markers of
 the scratch route, both 0. In runs C1 to C4, C6, C7, C9, C10 and C11 slack
-and hold are the flow's own figures at SS and FF, and in runs C5, C8, C12 and
-C13 the sign-off's; overflow is the count before detailed routing, and
+and hold are the flow's own figures at SS and FF, and in runs C5, C8 and C12 to
+X4 the sign-off's; overflow is the count before detailed routing, and
 DRC the router's markers after the route stage's reroute. Release 1.3 keeps the placement of release 1.2,
 and its overflow was not counted again. In runs V2 and V3 slack and hold are the finish stage's own
 figures at SS and FF, and in run V1 the sign-off's slack check. DRC in runs

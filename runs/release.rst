@@ -264,11 +264,29 @@ their comparison with release 1.2 are in ``runs/metal.rst``, section 5.
 7 Release 1.4
 =============
 
-Release 1.4 adds the compact derivative ``nowra_ime-compact``
-(``runs/compact.rst``) and changes no layout of releases 1.0 to 1.3. Run
-C12, the whole sign-off of the derivative in the working build, passed 28
-checks and failed the record, which had no row for the new configuration.
-Run C13 wrote that row into ``runs/signoff.csv``.
+Release 1.4 is commit ``7e67adf``. It adds the compact derivative
+``nowra_ime-compact`` (``runs/compact.rst``) and changes no layout of
+releases 1.0 to 1.3. Run C12, the whole sign-off of the derivative in the
+working build, passed 28 checks and failed the record, which had no row for
+the new configuration. Run C13 wrote that row into ``runs/signoff.csv``, and
+run C14 applied the release bars to the same build.
+
+Four clean builds were started (``git archive`` of the commit, with
+``build`` a link to an empty cache folder, ``make signoff THREADS=8``). Run X1
+(``084f8a0``) stopped at once, since the route stage's start was exported as
+an absolute path that no rule matched::
+
+    make: *** No rule to make target '/work/rel14/build/backend/5_cts.odb', needed by 'build/backend/route.sha256'.  Stop.
+
+Run X2 (``1153a40``) was stopped once release 1.0's final DEF came out with
+a new digest (``a17036b4...``): its router leaves 2 markers after the first
+detailed route, which the finish stage mends, and the route stage's new
+reroute had mended them first. The reroute became a setting that only the
+derivative sets. Run X3 (``ae357f6``) rebuilt releases 1.0 to 1.3 with their
+old digests, but was stopped when the derivative's routed stages ran again
+and again: its routed files depended on a phony target that the make of the
+routed GDS also reached. Run X4 (``7e67adf``) built and signed off all
+five layouts.
 
 ====  ==============================================================  ========  ===============================
 Run   Command                                                         Time      Verdict
@@ -277,6 +295,17 @@ C12   ``signoff run signoff/nowra_ime_compact.toml -j 8``             19 min    
                                                                                 record had no row
 C13   ``signoff run signoff/nowra_ime_compact.toml --record -j 8``    22 min    SIGNOFF PASS, 28 passed; the
                                                                                 record written (16 figures)
+C14   ``signoff run signoff/nowra_ime_compact.toml --release -j 6``   21 min    SIGNOFF PASS, 29 passed,
+                                                                                release bars
+X1    ``make signoff THREADS=8``, commit ``084f8a0``                  1 s       stopped, no rule for the
+                                                                                route stage's start
+X2    ``make signoff THREADS=8``, commit ``1153a40``                  9 min     stopped, release 1.0's DEF
+                                                                                changed
+X3    ``make signoff THREADS=8``, commit ``ae357f6``                  38 min    stopped, the routed stages
+                                                                                of the derivative repeated
+X4    ``make signoff THREADS=8``, commit ``7e67adf``                  137 min   SIGNOFF PASS for all five
+                                                                                configurations (29, 30, 30, 30 and 29 passed);
+                                                                                ``make signoff: all passed``
 ====  ==============================================================  ========  ===============================
 
 Run C13 ended::
@@ -284,12 +313,20 @@ Run C13 ended::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS nowra_ime-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+In run X4 the DEFs have the digests of those of run W5: release 1.0
+``58faf108...``, release 1.1 ``b1c926b8...``, release 1.2 ``4d22f8b4...`` and
+release 1.3 ``1d9fcf65...``, found with the ring reset leaf by query. The
+derivative's DEF has that of runs C12 to C14 (``d03dbda1...``). A clean
+checkout of ``ae357f6`` passed ``.ci/run`` in 904 s (15.1 min), with run X3
+alongside; commit ``7e67adf`` changes no CI target.
+
 The clock report of every release now runs on the place-and-route tool. Its
 extraction equals the finish stage's SPEF, and it annotates both corners,
 where the open timer had read the SPEF for the slow corner alone and timed
 FF without wire parasitics. Run K1 ran it by hand on the final DEFs of the
 four released layouts in the working build, which have the digests of those
-of run W5, and on the open timer again for comparison. The release 1.3
+of run W5, and on the open timer again for comparison, and run X4 gave the
+same figures. The release 1.3
 figures move as below; releases 1.1 and 1.2 read the same within 0.1 ps, and
 every figure stays within its limit.
 

@@ -8,7 +8,7 @@ the best vector of each field and the frame or field decision. It is a flat
 ASAP7 block at 1.06 GHz with 18 `fakeram7_64x256` macros, its own clock tree
 and hold closure.
 
-**Release 1.4** adds `nowra_ime-compact`, a
+**Release 1.4 is commit `7e67adf`.** It adds `nowra_ime-compact`, a
 compact derivative of release 1.3: the same function and netlist, laid out
 afresh on a 3:2 outline at 60% utilization with a die of 58,224.5 um2, 13.1%
 under the 66,984 um2 of release 1.3, with its own floorplan, grid, bump
@@ -18,9 +18,10 @@ lattice, clock tree, output port stage, spares, sign-off and hand-off views
 checkout of it, `make signoff` builds all five layouts, release 1.0 from the
 released RTL and flow, release 1.1 (commit `05034a9`) on release 1.0, release
 1.2 (commit `433b264`) on release 1.1, release 1.3 (commit `435ca04`) on
-release 1.2, and the derivative from the release 1.3 netlist, runs every
-own check and signs off all five configurations. The derivative's whole
-sign-off and record run pass in the working build (runs C12 and C13,
+release 1.2, and the derivative from the release 1.3 netlist, and ends with
+all five configurations at SIGNOFF PASS and every own check passing (run
+X4), with the DEFs of releases 1.0 to 1.3 the same byte for byte as in run
+W5. The derivative's record and release runs pass (runs C13 and C14,
 `runs/release.rst`, section 7). Release 1.0 is commit `b00f218`. The global
 route overflow before detailed routing, which the sign-off command does not
 check, stays open (see Status).
@@ -29,18 +30,18 @@ check, stays open (see Status).
 
 ## Targets and results
 
-The figures of release 1.3 come from run W5 (`make signoff` in a clean
-checkout of release 1.3, `runs/release.rst`, section 6), and those of the
-compact derivative from run C13 (its record run) with the project's own
-checks on the same build (`runs/compact.rst`). Figures marked *estimate* rest
-on the SRAM's typical-only timing view or on the specification's SRAM power
-estimates. The clock report now runs on the place-and-route tool, which
-times both corners with the extracted wires; the release 1.3 clock figures
-below are those of run W5, on the open timer, and move by up to 5 ps on the
-new tool (`runs/release.rst`, section 7). The figures of releases 1.0 to 1.2
-are in `runs/release.rst`, `runs/eco.rst` and `runs/spares.rst`.
+The figures below come from run X4 (`make signoff` in a clean checkout of
+release 1.4, `runs/release.rst`, section 7), with the project's own checks of
+that run, on the release 1.3 layout and on the compact derivative, whose
+layouts are the same byte for byte as those of runs W5 and C13. Figures
+marked *estimate* rest on the SRAM's typical-only timing view or on the
+specification's SRAM power estimates. The clock report now runs on the
+place-and-route tool, which times both corners with the extracted wires, so
+the release 1.3 clock figures differ from those of its own record by up to 5
+ps. The figures of releases 1.0 to 1.2 are in `runs/release.rst`,
+`runs/eco.rst` and `runs/spares.rst`.
 
-| Target | Specification | Release 1.3 (run W5) | Compact derivative (run C13) | Status |
+| Target | Specification | Release 1.3 (run X4) | Compact derivative (run X4) | Status |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 0.943 ns | setup +42 ps, hold +8 ps over every mode and corner (SRAM paths: estimate) | setup +42 ps, hold +10 ps | met |
 | Ring clock / scan shift | 5.0 ns / 10 ns | met in `func` and `shift` | met in `func` and `shift` | met |
@@ -48,10 +49,10 @@ are in `runs/release.rst`, `runs/eco.rst` and `runs/spares.rst`.
 | Throughput | at most 2,165 cycles a two-reference block | 1,360 (testbench workload) | 1,360 | met |
 | Default weight, field bias, `REVISION` | as specified | 12 bench runs, RTL and netlist; `WEIGHT` resets to 16, register 3 reads 0x13 | the same bench on the derivative's netlist, 0x13 | met |
 | SRAM accesses | at most 5 reads and 2 writes a cycle, per-macro rule | asserted at every edge of every run, RTL and netlist | the same | met |
-| Clock insertion, SS / FF | at most 350 ps | 321 ps / 198 ps | 324.1 ps / 205.0 ps | met |
-| Clock skew, SS / FF | at most 80 ps | 70 ps / 49 ps | 69.4 ps / 46.8 ps | met |
-| Port registers' arrival, SS / FF | 300 / 190 ps within 25 ps | 291 to 311 / 183 to 197 ps | 295.4 to 315.0 / 187.8 to 205.0 ps | met |
-| SRAM clock lead, SS / FF | at most 45 ps / about 25 ps | 40.0 ps / 23.7 ps | 33.8 ps / 20.7 ps | met |
+| Clock insertion, SS / FF | at most 350 ps | 319.5 ps / 200.3 ps | 324.1 ps / 205.0 ps | met |
+| Clock skew, SS / FF | at most 80 ps | 73.2 ps / 48.4 ps | 69.4 ps / 46.8 ps | met |
+| Port registers' arrival, SS / FF | 300 / 190 ps within 25 ps | 285.8 to 306.2 / 186.8 to 200.3 ps | 295.4 to 315.0 / 187.8 to 205.0 ps | met |
+| SRAM clock lead, SS / FF | at most 45 ps / about 25 ps | 41.2 ps / 26.0 ps | 33.8 ps / 20.7 ps | met |
 | Hold buffers | under 10% of cell area | 3.6% | 3.73% | met |
 | SLVT cells | at most 25% | 7.6% (spares apart) | 5.36% (spares apart) | met |
 | Outline | 3:2; 52% (release 1.3) and 60% (derivative) utilization | 314.28 x 209.52 um core, 52.05%, die 66,984 um2 | 292.84 x 195.21 um core, 59.95%, die 58,224.5 um2 (goal at most 58,225.5) | met |
@@ -69,8 +70,8 @@ are in `runs/release.rst`, `runs/eco.rst` and `runs/spares.rst`.
 
 ## Status
 
-Closed in release 1.4 (runs C12 and C13, `runs/release.rst`, section 7), on
-the compact derivative in the working build: function with the locked bench of release 1.3 on
+Closed in release 1.4 (runs X4, C13 and C14, `runs/release.rst`, section 7),
+on the compact derivative: function with the locked bench of release 1.3 on
 its netlist (bench, gate simulation, coverage, mutants), logic (equivalence
 with the release 1.3 netlist and RTL, structure, crossings), timing in both
 modes at SS, TT and FF with extracted parasitics, clocks, electrical,
@@ -82,7 +83,9 @@ their reach, tie wires, pin clearance and revision pairs at 0x13, every cell
 and wire of the routed derivative kept by the spare stage, scan shift
 simulation of all 17 chains, four-state check, output port loads, the views
 of both modes against the block's own timing port by port, and the feed
-points against the final DEF). The clock report of every release now runs on the place-and-route
+points against the final DEF). The same run rebuilt releases 1.0 to 1.3,
+whose DEFs kept their digests, and passed their configurations and checks
+again. The clock report of every release now runs on the place-and-route
 tool, which times both corners with extracted wires, and the clock figures of
 the released layouts move by up to 5 ps on it, all within their limits. The metal fix finds the ring reset leaf by
 query, and the release 1.3 DEF keeps its digest.
