@@ -117,6 +117,16 @@ $(COMPACT_LAYOUT)/7_route.def: $(COMPACT_LAYOUT)/splice_clear.sha256
 	@mv $@.new $@
 
 $(eval $(call compact_spares_stage,spares_join,$(COMPACT_LAYOUT)/7_route.def))
+
+# The own checks and views run release 1.0's targets on the final layout in a
+# make that names its files in BACKEND_DIR, FINAL_DEF and FINAL_GDS
+# (compact/checks.mk), where flow/backend.mk already has a rule for each file
+# below. That make never rebuilds them (-o), so these rules are left out of
+# it to avoid two recipes for one file.
+COMPACT_IN_BACKEND    := $(filter $(abspath $(COMPACT_LAYOUT) $(COMPACT_FINAL_DEF) $(COMPACT_FINAL_GDS)), \
+                           $(abspath $(BACKEND_DIR) $(FINAL_DEF) $(FINAL_GDS)))
+
+ifeq ($(COMPACT_IN_BACKEND),)
 $(COMPACT_LAYOUT)/7_route.odb: $(COMPACT_LAYOUT)/spares_join.done
 
 # Finish and GDS as for the other layouts
@@ -139,6 +149,7 @@ $(COMPACT_FINAL_GDS): $(COMPACT_LAYOUT)/gds.sha256
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
 	    > $(COMPACT_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(COMPACT_LAYOUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(COMPACT_LAYOUT)/logs/gds.log
+endif
 
 # The routed derivative, its DEF and the list of the tie cells taken out come
 # from the stages of release 1.0 run on the derivative's folders, in a make
@@ -214,7 +225,9 @@ COMPACT_PICTURE       := $(COMPACT_LAYOUT)/reports/layout.png
 .PHONY: compact-picture
 compact-picture: $(COMPACT_PICTURE)
 
+ifeq ($(COMPACT_IN_BACKEND),)
 $(eval $(call content_stamp,$(COMPACT_LAYOUT)/reports/picture.sha256,$(COMPACT_FINAL_DEF) scripts/layout_picture.py))
 $(COMPACT_PICTURE): $(COMPACT_LAYOUT)/reports/picture.sha256
 	python3 scripts/layout_picture.py --def $(COMPACT_FINAL_DEF) $(addprefix --lef ,$(BACKEND_LEFS)) \
 	    --mark '^spare_g[0-9]+_flop$$' --mark 'u_revision\.u_tie_hi' --width 800 --out $@
+endif
