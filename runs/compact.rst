@@ -186,7 +186,7 @@ Output port nets shared                0 of 167                 0 of 167
 Overflow before detailed routing       16 (release 1.2)         70
 =====================================  =======================  =======================
 
-3 Open and Not Checked
+4 Open and Not Checked
 ======================
 
 * The overflow before detailed routing stays at 70 edges, over release 1.0's
