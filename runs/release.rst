@@ -10,6 +10,11 @@ Release 1.0
 1 Runs
 ======
 
+RTL freeze was declared at commit ``2f50a94``, and ``rtl/`` and the released
+bench are locked as release 1.0. Releases 1.1 to 1.3 change them only
+through the patches in ``eco/``, of which those of releases 1.1 and 1.2 are
+locked.
+
 Release 1.0 is commit ``b00f218``. It was built from a clean checkout of that
 commit (``git archive``, with ``build`` a link to an empty cache folder), in
 three runs, one after the other.
@@ -271,6 +276,13 @@ working build, passed 28 checks and failed the record, which had no row for
 the new configuration. Run C13 wrote that row into ``runs/signoff.csv``, and
 run C14 applied the release bars to the same build.
 
+The derivative has the function and netlist of release 1.3, laid out afresh
+on a 3:2 outline at 60% utilization. Its die of 58,224.5 um2 is 13.1% under
+the 66,984 um2 of release 1.3, and it has its own floorplan, grid, bump
+lattice, clock tree, output port stage, spares, sign-off and hand-off views
+(``compact/``). Both layouts of release 1.4 read ``REVISION`` 0x13, since the
+register numbers the function.
+
 Four clean builds were started (``git archive`` of the commit, with
 ``build`` a link to an empty cache folder, ``make signoff THREADS=8``). Run X1
 (``084f8a0``) stopped at once, since the route stage's start was exported as
@@ -320,15 +332,39 @@ derivative's DEF has that of runs C12 to C14 (``d03dbda1...``). A clean
 checkout of ``ae357f6`` passed ``.ci/run`` in 904 s (15.1 min), with run X3
 alongside; commit ``7e67adf`` changes no CI target.
 
+From a clean checkout of release 1.4, ``make signoff`` builds the five
+layouts in turn: release 1.0 from the released RTL and flow, release 1.1
+(commit ``05034a9``) on release 1.0, release 1.2 (commit ``433b264``) on
+release 1.1, release 1.3 (commit ``435ca04``) on release 1.2, and the
+derivative from the release 1.3 netlist. In run X4 releases 1.0 to 1.3
+passed their configurations and own checks again, and runs X4, C13 and C14
+closed on the derivative:
+
+* function with the locked bench of release 1.3 on its netlist (bench, gate
+  simulation, coverage, mutants),
+* logic (equivalence with the release 1.3 netlist and RTL, structure,
+  crossings),
+* timing in both modes at SS, TT and FF with extracted parasitics, clocks,
+  electrical, placement, grid, routing, power, static drop with the
+  derivative's own bump lattice, DRC, LVS, the goal on the die area and the
+  record,
+* the project's own checks: floorplan and scan at 60% with the edge strips
+  kept out, clock report per sink class, hold-buffer area, SLVT share, spares
+  with their reach, tie wires, pin clearance and revision pairs at 0x13,
+  every cell and wire of the routed derivative kept by the spare stage, scan
+  shift simulation of all 17 chains, four-state check, output port loads, the
+  views of both modes against the block's own timing port by port, and the
+  feed points against the final DEF.
+
 The clock report of every release now runs on the place-and-route tool. Its
 extraction equals the finish stage's SPEF, and it annotates both corners,
 where the open timer had read the SPEF for the slow corner alone and timed
 FF without wire parasitics. Run K1 ran it by hand on the final DEFs of the
 four released layouts in the working build, which have the digests of those
 of run W5, and on the open timer again for comparison, and run X4 gave the
-same figures. The release 1.3
-figures move as below; releases 1.1 and 1.2 read the same within 0.1 ps, and
-every figure stays within its limit.
+same figures. The release 1.3 figures move by up to 5 ps, as below. Releases
+1.1 and 1.2 read the same within 0.1 ps, and every figure stays within its
+limit.
 
 =========================  ==========================  ==========================
 Figure                     Open timer (run W5)         Place-and-route tool (K1)
