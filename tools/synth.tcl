@@ -31,6 +31,15 @@ foreach group {INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# SYNTH_FAST_VT adds the SLVT combinational cells, which a grade that must
+# close a shorter clock on the same area uses on its late paths
+if {[info exists env(SYNTH_FAST_VT)] && $env(SYNTH_FAST_VT) ne ""} {
+    foreach group {INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120
+                   AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120} {
+        read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
+    }
+}
 read_liberty $lib_dir/fakeram7_64x256.lib
 
 # ----------------------------------------------------------------------------
@@ -83,7 +92,13 @@ set_design_rules -same_polarity -keep_macros
 # Constraints
 # ----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# SYNTH_SDC names another mode file, such as a speed grade's, which may
+# source the common file from constraints/
+set sdc_file constraints/func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, where the
 # sign-off puts them once the tree is built. An ideal clock of no latency
@@ -92,9 +107,17 @@ set_clock_latency 0 [all_clocks]
 
 # Synthesis builds against 5% more late derate than the sign-off asks, as
 # room for what placement and routing lose.
-set_timing_derate -late -cell_delay 1.10
-set_timing_derate -late -net_delay  1.10
-set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram7_64x256]
+set late_cells  1.10
+set late_macros 1.15
+# SYNTH_LATE_MARGIN gives another share in place of the 5%, such as for a
+# grade whose layout was seen to keep more in hand
+if {[info exists env(SYNTH_LATE_MARGIN)] && $env(SYNTH_LATE_MARGIN) ne ""} {
+    set late_cells  [expr {1.05 + $env(SYNTH_LATE_MARGIN)}]
+    set late_macros [expr {1.10 + $env(SYNTH_LATE_MARGIN)}]
+}
+set_timing_derate -late -cell_delay $late_cells
+set_timing_derate -late -net_delay  $late_cells
+set_timing_derate -late -cell_delay $late_macros [get_lib_cells */fakeram7_64x256]
 
 # The instantiated clock gates stay even where their enable is constant.
 set clock_gates [get_cells *.u_clock_gate.u_icg]

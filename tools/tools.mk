@@ -75,12 +75,15 @@ SYNTH_RTL_DIR  ?= rtl
 SYNTH_NETLIST  := $(SYNTH_DIR)/nowra_ime.synth.v
 SYNTH_THREADS  ?= 4
 SYNTH_PARAMS   ?=
-SYNTH_INPUTS    = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) constraints/func.sdc \
+SYNTH_SDC      ?= constraints/func.sdc
+SYNTH_LATE_MARGIN ?=
+SYNTH_FAST_VT  ?=
+SYNTH_INPUTS    = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) $(SYNTH_SDC) \
                   constraints/common.sdc tools/synth.tcl
 
 # The stamp holds a hash of the inputs and changes only with their content,
 # so a touched but unchanged file does not start a new run.
-SYNTH_HASH = $(shell { sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_PARAMS)'; \
+SYNTH_HASH = $(shell { sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_PARAMS)$(if $(SYNTH_LATE_MARGIN), late $(SYNTH_LATE_MARGIN))$(if $(SYNTH_FAST_VT), vt $(SYNTH_FAST_VT))'; \
                        gatesyn --version; } | sha256sum | cut -c1-64)
 
 .PHONY: synth synth-stamp
@@ -92,7 +95,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-stamp
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMS) \
+	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_LATE_MARGIN=$(SYNTH_LATE_MARGIN) SYNTH_FAST_VT=$(SYNTH_FAST_VT) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells.rpt
