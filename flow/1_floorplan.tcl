@@ -56,6 +56,14 @@ foreach pass {1 2 3} {
     set sites [expr {int(round($core_aspect * $core_h / $site_width))}]
     set core_w [expr {$sites * $site_width}]
 }
+
+# A grade that must drop into another layout's place keeps that core
+if {$core_sites > 0} {
+    set sites  $core_sites
+    set rows   $core_rows
+    set core_w [expr {$sites * $site_width}]
+    set core_h [expr {$rows * $row_height}]
+}
 set die_w [expr {$core_w + 2.0 * $core_margin}]
 set die_h [expr {$core_h + 2.0 * $core_margin}]
 

@@ -39,6 +39,9 @@ lappend libs $lib_dir/fakeram7_64x256.lib
 set target_util     0.52
 set core_aspect     1.5
 set core_margin     1.08
+# A core given in sites and rows replaces the one sized from the netlist (0)
+set core_sites      0
+set core_rows       0
 set site_name       asap7sc7p5t
 set row_height      0.27
 set site_width      0.054
