@@ -36,6 +36,12 @@ add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $strap_layer_v -width $strap_width -spacing $pair_gap \
     -pitch $pair_pitch -offset $pair_offset -extend_to_boundary
+foreach strap $extra_straps {
+    lassign $strap net_name x
+    add_pdn_stripe -grid core_grid -layer $strap_layer_v -width $strap_width -nets [list $net_name] \
+        -pitch [expr {$core_x1 - $core_x0}] -offset [expr {$x - $core_x0}] -number_of_straps 1 \
+        -extend_to_boundary
+}
 
 # Cuts above M6 need a wider pitch than the via rules give. A stack from a
 # rail to a 1 um M9 strap would leave 0.94 um M7 pads, over the 0.64 um
@@ -150,7 +156,15 @@ foreach net_name [list $power_net $ground_net] offset [list 0 $mesh_gap] {
                 if {$x - $strap_width / 2 < $sx0 || $x + $strap_width / 2 > $sx1} continue
                 set x
             }]
-            if {![llength $crossed]} continue
+            # An extra strap joins a mesh strap only between two straps of
+            # the pairs, so that no mesh strap reaches past a channel's pair
+            # over the other net's bridges
+            set regular [lmap x $crossed { expr {[extra_strap $x] eq "" ? $x : [continue]} }]
+            if {![llength $regular]} continue
+            set crossed [lmap x $crossed {
+                if {$x < [lindex $regular 0] || $x > [lindex $regular end]} continue
+                set x
+            }]
             set x0 [expr {[lindex $crossed 0] - $strap_width / 2}]
             set x1 [expr {[lindex $crossed end] + $strap_width / 2}]
             odb::dbSBox_create $swire $mesh_layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
@@ -213,6 +227,7 @@ foreach {west east} [list [lindex $macro_columns 0] [lindex $macro_columns 1] \
             foreach sbox [$swire getWires] {
                 if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer_v} continue
                 set x [microns [$sbox xCenter]]
+                if {[extra_strap $x] ne ""} continue
                 if {$x > $channel_x0 && $x < $channel_x1} { dict set straps $net_name $x }
             }
         }
@@ -263,6 +278,62 @@ foreach {west east} [list [lindex $macro_columns 0] [lindex $macro_columns 1] \
     }
 }
 puts "pdn: $bridges SRAM straps bridged to the channel straps"
+
+# An extra strap in a channel lies under the bridges of the other net, so
+# its stacks on the rails beneath a bridge are taken out from M2 up, as are
+# those outside its stack window where it has one.
+set other_shapes {}
+foreach net_name [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer_h} continue
+            if {[microns [$sbox getDY]] < $strap_width - 0.001} continue
+            dict lappend other_shapes $net_name [list [microns [$sbox xMin]] [microns [$sbox yMin]] \
+                [microns [$sbox xMax]] [microns [$sbox yMax]]]
+        }
+    }
+}
+set extra_removed 0
+foreach strap $extra_straps {
+    lassign $strap net_name strap_x stack_y0 stack_y1
+    set other [expr {$net_name eq $power_net ? $ground_net : $power_net}]
+    set near {}
+    foreach box [expr {[dict exists $other_shapes $other] ? [dict get $other_shapes $other] : {}}] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 < $strap_x - $strap_width || $x0 > $strap_x + $strap_width} continue
+        lappend near $box
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {abs([microns [$sbox xCenter]] - $strap_x) > $strap_width / 2} continue
+            if {[microns [$sbox getDY]] > 0.2} continue
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                if {[[$via getBottomLayer] getName] eq "M1"} continue
+            } elseif {[[$sbox getTechLayer] getName] in {M1 M2}} {
+                continue
+            }
+            set y [microns [$sbox yCenter]]
+            if {$stack_y0 ne "" && ($y < $stack_y0 || $y > $stack_y1)} {
+                odb::dbSBox_destroy $sbox
+                incr extra_removed
+                continue
+            }
+            foreach box $near {
+                lassign $box x0 y0 x1 y1
+                if {$y > $y0 - 0.3 && $y < $y1 + 0.3} {
+                    odb::dbSBox_destroy $sbox
+                    incr extra_removed
+                    break
+                }
+            }
+        }
+    }
+}
+if {[llength $extra_straps]} {
+    puts "pdn: [llength $extra_straps] extra straps, $extra_removed of their stack shapes removed"
+}
 
 # ----------------------------------------------------------------------------
 # Crossing bands

@@ -112,6 +112,7 @@ set pair_centres {}
 foreach swire [[$block findNet $power_net] getSWires] {
     foreach sbox [$swire getWires] {
         if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer_v} continue
+        if {[extra_strap [microns [$sbox xCenter]]] ne ""} continue
         lappend pair_centres [expr {[microns [$sbox xCenter]] + ($pair_gap + $strap_width) / 2.0}]
     }
 }
@@ -126,6 +127,21 @@ proc nearest_pair {x} {
     set best ""
     foreach centre $::pair_centres {
         if {$::branch_in_centre && abs($centre - $::centre_x) > $::centre_half} continue
+        set covered 0
+        foreach span $::macro_spans {
+            lassign $span x0 y0 x1
+            if {$centre > $x0 && $centre < $x1} { set covered 1 }
+        }
+        if {$covered} continue
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+    }
+    return $best
+}
+
+# The pair nearest to x that no macro covers, in any region
+proc nearest_open_pair {x} {
+    set best ""
+    foreach centre $::pair_centres {
         set covered 0
         foreach span $::macro_spans {
             lassign $span x0 y0 x1
@@ -238,6 +254,9 @@ foreach gate $sram_gates {
         if {[[[$load getInst] getMaster] isBlock]} { set pin $load }
     }
     lassign [$pin getAvgXY] found x y
+    if {$sram_buffer_at_pair} {
+        set x [dbu [nearest_open_pair [microns $x]]]
+    }
     set name clkram_[llength $sram_drivers]
     set buffer [add_buffer $name BUFx12f_ASAP7_75t_L [microns $x] [microns $y] $gclk]
     $pin disconnect

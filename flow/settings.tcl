@@ -103,6 +103,9 @@ set strap_offset    6.0
 # to the distance over strap_pitch
 set pdn_pairs       0
 set upper_cut_pitch 0.114
+# Extra M9 straps of one net each, as {net x} at their centres, or as
+# {net x y0 y1} with stacks down to the rails between y0 and y1 alone
+set extra_straps    {}
 # M8 mesh over the rows: VDD straps on VDD rails (the first one row above
 # the core's edge), each VSS strap three rows above its VDD strap, a pair in
 # every four rail pitches. At 0.36 um a strap stays 0.05 um from the 0.08 um
@@ -159,6 +162,9 @@ set sync_first_stage {_sync\.stage1\$}
 # The clock tree's branch points stand on the strap pair nearest their H
 # position (0), or on the nearest one in the centre region (1)
 set branch_in_centre 0
+# The buffer of each SRAM clock pin stands beside the pin (0), or on the
+# middle of the nearest strap pair outside the macros at the pin's height (1)
+set sram_buffer_at_pair 0
 
 # The revision register's tie pairs are taken out at the floorplan and put
 # back by the spare stage on the routed layout (1), or placed with the rest (0)
@@ -342,6 +348,14 @@ proc check_macros {} {
         }
         lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+
+# The extra strap, if any, whose centre is at x
+proc extra_strap {x} {
+    foreach strap $::extra_straps {
+        if {abs([lindex $strap 1] - $x) < 0.1} { return $strap }
+    }
+    return ""
 }
 
 proc flow_error {message} {
