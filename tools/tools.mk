@@ -56,6 +56,16 @@ compact-xcheck: metal-sources
 	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(COMPACT_XCHECK_RTL)" BENCH_FILES=$(METAL_BENCH) \
 	    POPPY_DIR=$(COMPACT_XCHECK_DIR)
 
+# And for the 1.2 GHz grade, on its patched copies (fast/fast.mk).
+# FAST_XCHECK_RTL may name a faulty copy (make fast-checks-bad).
+FAST_XCHECK_RTL ?= $(FAST_RTL)
+FAST_XCHECK_DIR ?= $(FAST_DIR)/checks/xcheck
+
+.PHONY: fast-xcheck
+fast-xcheck: fast-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(FAST_XCHECK_RTL)" BENCH_FILES=$(FAST_BENCH) \
+	    POPPY_DIR=$(FAST_XCHECK_DIR)
+
 # One bench run in four states: make bench-poppy TEST=random SEED=2
 bench-poppy:
 	mkdir -p $(POPPY_DIR)
@@ -167,3 +177,6 @@ equiv: $(EQUIV_NETLIST)
 	cd $(EQUIV_RUN) && /usr/bin/time -f 'eqcheck wall %e s, peak %M kB' \
 	    eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict' eqcheck.out; tail -1 eqcheck.out; exit $$status
+
+# The 1.2 GHz grade's RTL against release 1.3's
+include tools/fast_equiv.mk
