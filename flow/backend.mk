@@ -100,12 +100,16 @@ $(CONGESTION_PICTURE): $(BACKEND_REPORTS)/congestion_picture.sha256
 	    $(OPENROAD) -threads 8 flow/route_picture.tcl > $(BACKEND_LOGS)/route_picture.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/route_picture.log; exit 1; }
 
+# Each mode's constraints; a layout of another speed grade names its own
+MODE_SDC_func    ?= constraints/func.sdc
+MODE_SDC_shift   ?= constraints/shift.sdc
+
 # Both modes at both corners on the extracted final layout
 backend-timing: $(BACKEND_DIR)/8_final.odb flow/finish_timing.tcl
-	$(call backend_step,finish_timing,BACKEND_MODE=func FLOW_SDC=constraints/func.sdc)
+	$(call backend_step,finish_timing,BACKEND_MODE=func FLOW_SDC=$(MODE_SDC_func))
 	@grep -h '^timing: ' $(BACKEND_LOGS)/finish_timing.log
 	@mv $(BACKEND_LOGS)/finish_timing.log $(BACKEND_LOGS)/finish_timing_func.log
-	$(call backend_step,finish_timing,BACKEND_MODE=shift FLOW_SDC=constraints/shift.sdc)
+	$(call backend_step,finish_timing,BACKEND_MODE=shift FLOW_SDC=$(MODE_SDC_shift))
 	@grep -h '^timing: ' $(BACKEND_LOGS)/finish_timing.log
 	@mv $(BACKEND_LOGS)/finish_timing.log $(BACKEND_LOGS)/finish_timing_shift.log
 
@@ -182,7 +186,7 @@ HANDOFF_VIEWS    = nowra_ime.gds nowra_ime.lef nowra_ime_SS.lib nowra_ime_TT.lib
                    nowra_ime.v nowra_ime.spef nowra_ime_func.sdc nowra_ime_shift.sdc \
                    clock_report.rpt port_timing.txt
 HANDOFF_INPUTS   = $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) \
-                   $(CLOCK_REPORT) $(FLOW_SDC_FILES) constraints/shift.sdc flow/handoff.tcl \
+                   $(CLOCK_REPORT) $(FLOW_SDC_FILES) $(MODE_SDC_func) $(MODE_SDC_shift) flow/handoff.tcl \
                    scripts/handoff_lef.py scripts/handoff_table.py scripts/power_sources.py
 
 # $(call handoff_session,CORNERS,MODE,LOG): one session of flow/handoff.tcl. A
@@ -191,7 +195,7 @@ HANDOFF_INPUTS   = $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_
 define handoff_session
 	@echo "handoff: $(2) at $(1)"
 	@BACKEND_BUILD=$(abspath $(BACKEND_DIR)) HANDOFF_CORNER='$(1)' HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	    FLOW_SDC=constraints/$(2).sdc $(PNR) flow/handoff.tcl > $(BACKEND_LOGS)/handoff_$(3).log 2>&1 \
+	    FLOW_SDC=$(MODE_SDC_$(2)) $(PNR) flow/handoff.tcl > $(BACKEND_LOGS)/handoff_$(3).log 2>&1 \
 	    || { grep -h 'FLOW-ERROR' $(BACKEND_LOGS)/handoff_$(3).log; tail -20 $(BACKEND_LOGS)/handoff_$(3).log; exit 1; }
 endef
 
@@ -216,6 +220,6 @@ handoff-views: $(HANDOFF_INPUTS)
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/nowra_ime.v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/nowra_ime.spef
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.rpt
-	python3 scripts/handoff_table.py --sdc constraints/func.sdc $(HANDOFF_DIR) > $(HANDOFF_DIR)/port_timing.txt
+	python3 scripts/handoff_table.py --sdc $(MODE_SDC_func) $(HANDOFF_DIR) > $(HANDOFF_DIR)/port_timing.txt
 	@cat $(HANDOFF_DIR)/port_timing.txt
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS)

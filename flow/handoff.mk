@@ -45,14 +45,17 @@ handoff-check: handoff-check-timing
 	exit $$status
 
 # One session a mode and corner, since a session with several corners mixes
-# their clock-to-output
+# their clock-to-output. The shell expands HANDOFF_CHECK_SDC inside the loop,
+# where mode holds the mode's name.
+HANDOFF_CHECK_SDC   ?= constraints/$$mode.sdc
+
 handoff-check-timing:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    name=$$corner; [ $$mode = func ] || name=$${mode}_$$corner; \
 	    echo "handoff check: $$mode timing at $$corner of $(abspath $(BACKEND_DIR))"; \
 	    rm -f $(HANDOFF_CHECK_DIR)/timing_$$name.txt; \
-	    BACKEND_BUILD=$(abspath $(BACKEND_DIR)) FLOW_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
+	    BACKEND_BUILD=$(abspath $(BACKEND_DIR)) FLOW_SDC=$(HANDOFF_CHECK_SDC) CHECK_CORNER=$$corner \
 	    CHECK_SLEW=$(HANDOFF_CHECK_SLEW) CHECK_LOAD=$(HANDOFF_CHECK_LOAD) \
 	    CHECK_TIMING=$(abspath $(HANDOFF_CHECK_DIR))/timing_$$name.txt \
 	    $(PNR) scripts/check_views.tcl > $(HANDOFF_CHECK_DIR)/timing_$$name.log 2>&1 \
