@@ -6,7 +6,7 @@
 # Sourced on the routed database. The checker runs afresh with the fixed
 # wires included, as the sign-off runs it, and may mark what the router's own
 # last pass left. Each marked signal net loses its wires and is routed again
-# on its old guides, for at most three rounds. A net that the router leaves
+# on its old guides, for at most eco_rounds rounds. A net that the router leaves
 # open is listed in its own report and is taken as marked too.
 proc report_markers {report} {
     set markers {}
@@ -91,7 +91,7 @@ proc free_spot {inst} {
 set eco_round 0
 drt::check_drc -output_file $reports/eco_drc_0.rpt
 set markers [report_markers $reports/eco_drc_0.rpt]
-while {[llength $markers] && $eco_round < 3} {
+while {[llength $markers] && $eco_round < $eco_rounds} {
     incr eco_round
     set marked [lsort -unique [lmap marker $markers { lindex $marker 0 }]]
     set rerouted $marked

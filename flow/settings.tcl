@@ -149,6 +149,8 @@ set gr_adjustment   0.25
 # From the second reroute of a marked net on, its cells within eco_reach of
 # the marker move
 set eco_reach       2.0
+# Rounds of rerouting marked nets
+set eco_rounds      3
 # The route stage reroutes the nets that the router marks before it
 # extracts (1), or leaves them to the finish stage (0)
 set route_mend_markers 0
