@@ -38,14 +38,54 @@ include eco/metal_checks.mk
 # Release 1.4 compact derivative
 include compact/compact.mk
 
+# Release 1.5 speed grade
+include fast/fast.mk
+
 .PHONY: all test ci signoff signoff-function eco-function spares-ci metal-ci equiv-placed early clean
 all: place
 
 # Continuous integration
 test: ci
 
-ci: model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci equiv-placed early check-floorplan \
-    compact-ci
+# Two chains side by side on cores of their own: releases 1.0 to 1.4, and
+# the 1.2 GHz grade. Every part runs even where another fails, and its time
+# is printed.
+CI_RELEASE       = model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci \
+                   equiv-placed early check-floorplan compact-ci
+CI_FAST          = metal-synth fast-function-ci fast-synth fast-area-check fast-flow-ci fast-equiv-units \
+                   fast-equiv-placed fast-early
+CI_FAST_THREADS ?= 6
+# Both chains read the release 1.3 netlist, which the first to need it
+# synthesizes while the other waits
+CI_LOCKED        = metal-synth compact-ci
+
+# $(call ci_chain,TARGETS,OPTIONS,NAME): each target in turn, with its time
+define ci_chain
+	failed=""; for target in $(1); do \
+	    start=$$(date +%s); \
+	    lock=""; case " $(CI_LOCKED) " in *" $$target "*) lock="flock $(BUILD)/ci/metal_synth.lock";; esac; \
+	    $$lock $(MAKE) --no-print-directory $$target $(2) || failed="$$failed $$target"; \
+	    echo "ci $(3): $$target $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ci $(3): failed:$$failed"; exit 1; }
+endef
+
+ci: metal-sources
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-fast > $(BUILD)/ci/fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory ci-release; release=$$?; \
+	wait $$fast; fast_status=$$?; \
+	cat $(BUILD)/ci/fast.log; \
+	echo "ci: both chains $$(( $$(date +%s) - start )) s"; \
+	[ $$release -eq 0 ] && [ $$fast_status -eq 0 ]
+
+.PHONY: ci-release ci-fast
+ci-release:
+	@$(call ci_chain,$(CI_RELEASE),,release)
+
+ci-fast:
+	@$(call ci_chain,$(CI_FAST),THREADS=$(CI_FAST_THREADS) SYNTH_THREADS=$(CI_FAST_THREADS) EQUIV_THREADS=$(CI_FAST_THREADS),grade)
 
 signoff-function:
 	signoff run signoff/nowra_ime.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
@@ -71,16 +111,16 @@ equiv-placed: flow-ci
 early: flow-ci
 	signoff run signoff/nowra_ime.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the committed files: the five layouts (release 1.0, its
+# Whole sign-off from the committed files: the six layouts (release 1.0, its
 # ECO release 1.1, release 1.2 on top of that, the metal-only release 1.3 on
-# release 1.2 and the compact derivative of release 1.4 from the release 1.3
-# netlist) to GDS, the hand-off views of releases 1.2, 1.3 and 1.4, the
-# project's own checks on each and the sign-off command on each
-# configuration, reporting every failure. The release 1.3 layout is made from
+# release 1.2, the compact derivative of release 1.4 from the release 1.3
+# netlist and the 1.2 GHz grade of release 1.5) to GDS, the hand-off views of
+# releases 1.2 to 1.5, the project's own checks on each and the sign-off
+# command on each configuration, reporting every failure. The release 1.3 layout is made from
 # release 1.2 alone, so its reference netlist for equivalence is synthesized
 # here. The sign-off runs go one after the other, for memory.
 signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synth handoff \
-         compact-spares-layout compact-handoff
+         compact-spares-layout compact-handoff fast-spares-layout fast-handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
@@ -106,6 +146,14 @@ signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synt
 	$(MAKE) --no-print-directory compact-handoff-check || failed="$$failed compact-handoff-check"; \
 	signoff run signoff/nowra_ime_compact.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_compact \
 	    || failed="$$failed signoff-compact"; \
+	$(MAKE) --no-print-directory fast-area-check || failed="$$failed fast-area-check"; \
+	$(MAKE) --no-print-directory fast-equiv-units || failed="$$failed fast-equiv-units"; \
+	$(MAKE) --no-print-directory -k fast-own-checks || failed="$$failed fast-own-checks"; \
+	$(MAKE) --no-print-directory fast-spares-check || failed="$$failed fast-spares-check"; \
+	$(MAKE) --no-print-directory fast-handoff-check || failed="$$failed fast-handoff-check"; \
+	$(MAKE) --no-print-directory fast-lef-check || failed="$$failed fast-lef-check"; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_fast \
+	    || failed="$$failed signoff-fast"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 
