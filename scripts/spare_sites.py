@@ -582,6 +582,8 @@ def main():
                              'and the mean reach')
     parser.add_argument('--skip-blocked', action='store_true',
                         help='pass over flop sites inside a keep-out or band without counting them as tries')
+    parser.add_argument('--channel-radii', default='6,12,18',
+                        help='search radii of a channel group, um, tried in turn on each choice of layers')
     parser.add_argument('--clock-m3-clear', action='store_true',
                         help='keep a group placed clear of M1 and M2 alone clear of clock nets on M3 too, '
                              'since no clock net may be routed again')
@@ -679,6 +681,8 @@ def main():
         line += 1
 
     # Channels: a group at each mouth and at even steps between
+    channel_radii = tuple(int(value) if float(value).is_integer() else float(value)
+                          for value in args.channel_radii.split(','))
     for x0, y0, x1, y1 in channels:
         middle = (x0 + x1) // 2
         span = y1 - y0
@@ -687,13 +691,13 @@ def main():
             target = (middle, y0 + int(span * index / (count - 1)))
             if any(band[0] <= target[0] <= band[2] and band[1] <= target[1] <= band[3] for band in bands):
                 continue
-            place_group(target, (6, 12, 18), 'channel')
+            place_group(target, channel_radii, 'channel')
         # Groups inside each M6 band across the channel
         if args.channel_bands:
             for band in bands:
                 low, high = max(band[1], y0), min(band[3], y1)
                 if band[0] <= middle <= band[2] and high > low:
-                    place_group((middle, (low + high) // 2), (6, 12, 18), 'channel', band_only=True)
+                    place_group((middle, (low + high) // 2), channel_radii, 'channel', band_only=True)
 
     # Groups added where a logic cell is still out of reach
     limit = (args.reach - args.reach_margin) * dbu
