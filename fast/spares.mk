@@ -18,8 +18,12 @@ FAST_CHECK_DIR        ?= $(FAST_DIR)/checks
 FAST_SDC_FILES         = $(FAST_SDC) $(filter-out $(FLOW_SDC),$(FLOW_SDC_FILES))
 FAST_COMMON            = flow/settings.tcl flow/cts_corners.tcl flow/eco_settings.tcl $(FAST_SDC_FILES) $(FAST_VARIANT)
 
-# Release 1.2's rules, with the site options of the compact derivative
-FAST_SITE_ARGS        := --skip-blocked --channel-bands --channel-counts --clock-m3-clear
+# Release 1.2's rules, with the site options of the compact derivative. A
+# channel group on a site clear of M1 and M2 alone had the stage route a net
+# that crosses the east inner column off its pins, and the router left that
+# net marked at the column's pin edge, so channel groups look 30 um far for a
+# site clear of M1 to M3 first.
+FAST_SITE_ARGS        := --skip-blocked --channel-bands --channel-counts --clock-m3-clear --channel-radii 6,12,18,24,30
 FAST_CLEARANCE        := 45
 
 # The stages read the grade's constraints, not those that make exports
