@@ -169,7 +169,9 @@ fast-handoff-check:
 FAST_LEF            := $(FAST_HANDOFF)/nowra_ime.lef
 FAST_LEF_REFERENCE  ?= $(METAL_DIR)/handoff/nowra_ime.lef
 FAST_LEF_BAD         = $(FAST_CHECK_DIR)/lef_bad
-FAST_LEF_CHECK       = python3 scripts/check_lef_footprint.py --reference $(FAST_LEF_REFERENCE)
+# The extra M9 straps of the channels lie under release 1.3's bumps and add
+# pieces to the supply pins there, under the 16 um pads
+FAST_LEF_CHECK       = python3 scripts/check_lef_footprint.py --reference $(FAST_LEF_REFERENCE) --bump-pad 16
 
 .PHONY: fast-lef-check fast-lef-check-bad
 
@@ -185,7 +187,7 @@ endef
 
 # Copies of the grade's LEF: the clock pin moved by four M5 tracks, a pin
 # renamed, the outline one row taller, a pin dropped, a statement the check
-# does not know and no file at all. Each must fail for this target to pass.
+# does not know, a supply piece off the bumps and no file at all. Each must fail for this target to pass.
 fast-lef-check-bad:
 	@rm -rf $(FAST_LEF_BAD) && mkdir -p $(FAST_LEF_BAD)
 	awk '/^  PIN clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.192; $$4 += 0.192; pin = 0 } { print }' \
@@ -201,5 +203,8 @@ fast-lef-check-bad:
 	$(call fast_lef_refused,pin_dropped,^FAIL pins:)
 	sed '0,/^  CLASS BLOCK ;$$/s//  CLASS BLOCK ;\n  DENSITY ;/' $(FAST_LEF) > $(FAST_LEF_BAD)/unknown.lef
 	$(call fast_lef_refused,unknown,^FAIL parse:)
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" && !done { print; $$3 += 25; $$5 += 25; done = 1 } { print }' \
+	    $(FAST_LEF) > $(FAST_LEF_BAD)/supply_off_bumps.lef
+	$(call fast_lef_refused,supply_off_bumps,^FAIL pin VDD:)
 	$(call fast_lef_refused,missing,^FAIL parse:)
 	@echo "fast LEF check: every faulty copy refused"

@@ -5,7 +5,9 @@
 # ============================================================================
 """A layout that takes another's place on the chip must hand off the same
 abstract: header, macro outline, pin names, directions, uses and port shapes,
-the supply pins included. Coordinates are compared in database units."""
+the supply pins included. A supply pin may keep further pieces under the
+bumps of its own, where a pad width is given. Coordinates are compared in
+database units."""
 
 import argparse
 import sys
@@ -221,7 +223,21 @@ def shape_difference(checked, reference, units):
     return '; '.join(parts)
 
 
-def compare(checked, reference, checked_units, reference_units):
+def under_same_bumps(checked, reference, pad):
+    """The further pieces of a supply pin, or None. Every piece of the
+    reference must be there, and each further one must span the same bump
+    row as a reference piece of its layer, within one pad width of it."""
+    extra = Counter(checked) - Counter(reference)
+    if Counter(reference) - Counter(checked):
+        return None
+    for layer, x0, y0, x1, y1 in extra.elements():
+        if not any(layer == other[0] and (y0, y1) == (other[2], other[4])
+                   and abs((x0 + x1) - (other[1] + other[3])) / 2 <= pad for other in reference):
+            return None
+    return sorted(extra.elements())
+
+
+def compare(checked, reference, checked_units, reference_units, args_pad=0.0):
     """Result lines as (kind, item, faults or text, summary): a check, a
     detail of a failed check or a note that binds nothing."""
     results = []
@@ -274,6 +290,12 @@ def compare(checked, reference, checked_units, reference_units):
                 continue
             flat = [shape for port in have for shape in port]
             ref_flat = [shape for port in want for shape in port]
+            if kind == 'supply' and args_pad:
+                further = under_same_bumps(flat, ref_flat, args_pad * units)
+                if further is not None:
+                    results.append(('note', f'pin {name}', f'every piece of the reference, and '
+                                    f'{describe(further, units)} under the same bumps', None))
+                    continue
             differing.append((name, shape_difference(flat, ref_flat, units) or
                               f'{len(have)} ports against {len(want)}'))
         results.extend(('detail', f'pin {name}', text, None) for name, text in differing[:EXAMPLES])
@@ -292,6 +314,9 @@ def main():
     parser.add_argument('lef', help="the abstract to check")
     parser.add_argument('--reference', required=True, help="the abstract whose footprint it must keep")
     parser.add_argument('--macro', default='nowra_ime')
+    parser.add_argument('--bump-pad', type=float, default=0.0,
+                        help='a supply pin may have further pieces under the bumps of its reference pieces, '
+                             'within this pad width, um (0: none)')
     args = parser.parse_args()
 
     try:
@@ -306,7 +331,8 @@ def main():
         return 1
 
     print(f'lef footprint: {args.lef} against {args.reference}, macro {args.macro}')
-    results = compare((header, macros[args.macro]), (ref_header, ref_macros[args.macro]), units, ref_units)
+    results = compare((header, macros[args.macro]), (ref_header, ref_macros[args.macro]), units, ref_units,
+                      args.bump_pad)
     checked = failed = 0
     for kind, item, faults, summary in results:
         if kind == 'detail':
