@@ -133,6 +133,14 @@ ECO_BACKEND = BACKEND_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(E
               HANDOFF_DIR=$(ECO_DIR)/handoff
 ECO_HELD    = -o $(ECO_LAYOUT)/7_route.odb -o $(ECO_LAYOUT)/5_cts.odb -o $(FLOW_DIR)/6_place.odb
 
+# Timing, checks and views run release 1.0's targets in a make that names
+# this folder in BACKEND_DIR, FINAL_DEF and FINAL_GDS, where flow/backend.mk
+# already has a rule for each file below. That make never builds these files,
+# so their rules are left out of it to avoid two recipes for one file.
+ECO_IN_BACKEND := $(filter $(abspath $(ECO_LAYOUT) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)), \
+                    $(abspath $(BACKEND_DIR) $(FINAL_DEF) $(FINAL_GDS)))
+
+ifeq ($(ECO_IN_BACKEND),)
 $(ECO_LAYOUT)/7_route.odb: $(ECO_LAYOUT)/eco_droute.done
 $(eval $(call content_stamp,$(ECO_LAYOUT)/finish.sha256,$(ECO_LAYOUT)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
 $(ECO_LAYOUT)/8_final.odb $(ECO_FINAL_DEF) $(ECO_LAYOUT)/nowra_ime.final.v $(ECO_LAYOUT)/nowra_ime.spef &: \
@@ -152,6 +160,7 @@ $(ECO_FINAL_GDS): $(ECO_LAYOUT)/gds.sha256
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
 	    > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_LAYOUT)/logs/gds.log
+endif
 
 .PHONY: eco-layout eco-timing eco-handoff eco-handoff-check eco-picture
 eco-layout: $(ECO_FINAL_GDS)

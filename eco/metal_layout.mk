@@ -55,9 +55,8 @@ $(METAL_LAYOUT)/7_route.def: $(METAL_LAYOUT)/splice.sha256
 	@mv $@.new $@
 
 $(eval $(call metal_stage,spares_join,$(METAL_LAYOUT)/7_route.def))
-$(METAL_LAYOUT)/7_route.odb: $(METAL_LAYOUT)/spares_join.done
 
-# The finish stage places no filler, moves no cell and routes nothing
+# Finish and GDS
 METAL_BACKEND = BACKEND_DIR=$(METAL_LAYOUT) FINAL_DEF=$(METAL_FINAL_DEF) FINAL_GDS=$(METAL_FINAL_GDS) \
                 HANDOFF_DIR=$(METAL_DIR)/handoff
 METAL_BUILT   = -o $(METAL_LAYOUT)/8_final.odb -o $(METAL_FINAL_DEF) -o $(METAL_FINAL_GDS) \
@@ -66,6 +65,15 @@ METAL_BUILT   = -o $(METAL_LAYOUT)/8_final.odb -o $(METAL_FINAL_DEF) -o $(METAL_
                 -o $(ECO_LAYOUT)/7_route.odb -o $(ECO_LAYOUT)/8_final.odb \
                 -o $(BACKEND_DIR)/7_route.odb -o $(BACKEND_DIR)/5_cts.odb -o $(FLOW_DIR)/6_place.odb
 
+# Left out of the makes that run release 1.0's targets on this folder, as
+# for release 1.1
+METAL_IN_BACKEND := $(filter $(abspath $(METAL_LAYOUT) $(METAL_FINAL_DEF) $(METAL_FINAL_GDS)), \
+                      $(abspath $(BACKEND_DIR) $(FINAL_DEF) $(FINAL_GDS)))
+
+ifeq ($(METAL_IN_BACKEND),)
+$(METAL_LAYOUT)/7_route.odb: $(METAL_LAYOUT)/spares_join.done
+
+# The finish stage places no filler, moves no cell and routes nothing
 $(eval $(call content_stamp,$(METAL_LAYOUT)/finish.sha256,$(METAL_LAYOUT)/7_route.odb flow/metal_finish.tcl $(BACKEND_COMMON)))
 $(METAL_LAYOUT)/8_final.odb $(METAL_FINAL_DEF) $(METAL_FINAL_V) $(METAL_LAYOUT)/nowra_ime.spef &: \
         $(METAL_LAYOUT)/finish.sha256
@@ -84,6 +92,7 @@ $(METAL_FINAL_GDS): $(METAL_LAYOUT)/gds.sha256
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
 	    > $(METAL_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(METAL_LAYOUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(METAL_LAYOUT)/logs/gds.log
+endif
 
 .PHONY: metal-layout metal-timing metal-signoff metal-clock-report metal-handoff metal-handoff-check handoff
 metal-layout: $(METAL_FINAL_GDS)

@@ -89,7 +89,6 @@ $(SPARES_LAYOUT)/7_route.def: $(SPARES_LAYOUT)/splice.sha256
 	@mv $@.new $@
 
 $(eval $(call spares_stage,spares_join,$(SPARES_LAYOUT)/7_route.def,$(SPARES_LAYOUT)/7_route.def))
-$(SPARES_LAYOUT)/7_route.odb: $(SPARES_LAYOUT)/spares_join.done
 
 # Finish and GDS as for the other layouts
 SPARES_BACKEND = BACKEND_DIR=$(SPARES_LAYOUT) FINAL_DEF=$(SPARES_FINAL_DEF) FINAL_GDS=$(SPARES_FINAL_GDS) \
@@ -98,6 +97,14 @@ SPARES_BUILT   = -o $(SPARES_LAYOUT)/8_final.odb -o $(SPARES_FINAL_DEF) -o $(SPA
                  -o $(SPARES_FINAL_V) -o $(SPARES_LAYOUT)/nowra_ime.spef \
                  -o $(SPARES_LAYOUT)/7_route.odb -o $(ECO_LAYOUT)/7_route.odb -o $(ECO_LAYOUT)/8_final.odb \
                  -o $(BACKEND_DIR)/7_route.odb -o $(BACKEND_DIR)/5_cts.odb -o $(FLOW_DIR)/6_place.odb
+
+# Left out of the makes that run release 1.0's targets on this folder, as
+# for release 1.1
+SPARES_IN_BACKEND := $(filter $(abspath $(SPARES_LAYOUT) $(SPARES_FINAL_DEF) $(SPARES_FINAL_GDS)), \
+                       $(abspath $(BACKEND_DIR) $(FINAL_DEF) $(FINAL_GDS)))
+
+ifeq ($(SPARES_IN_BACKEND),)
+$(SPARES_LAYOUT)/7_route.odb: $(SPARES_LAYOUT)/spares_join.done
 
 $(eval $(call content_stamp,$(SPARES_LAYOUT)/finish.sha256,$(SPARES_LAYOUT)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
 $(SPARES_LAYOUT)/8_final.odb $(SPARES_FINAL_DEF) $(SPARES_FINAL_V) $(SPARES_LAYOUT)/nowra_ime.spef &: \
@@ -117,6 +124,7 @@ $(SPARES_FINAL_GDS): $(SPARES_LAYOUT)/gds.sha256
 	    $(addprefix --gds ,$(BACKEND_CELL_GDS)) --empty fakeram7_64x256 \
 	    > $(SPARES_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(SPARES_LAYOUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(SPARES_LAYOUT)/logs/gds.log
+endif
 
 .PHONY: spares-layout spares-timing spares-frozen spares-frozen-check spares-signoff spares-clock-report \
         spares-hold-area spares-port-loads spares-own-checks spares-handoff spares-handoff-check
