@@ -81,9 +81,13 @@ include fast/checks.mk
 fast-function-ci: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fast_ci
 
-# The placed and stitched netlist against the grade's RTL
+# The placed and stitched netlist against the grade's RTL. The floorplan
+# takes the revision tie cells out for the spare stage, so they are put back
+# in a copy first.
 fast-equiv-placed: fast-flow-ci
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_FLOW)/5_stitch.v EQUIV_RTL_DIR=$(FAST_RTL_DIR)
+	python3 scripts/revision_ties_netlist.py $(FAST_FLOW)/5_stitch.v --ties $(FAST_FLOW)/reports/revision_ties.txt \
+	    --out $(FAST_FLOW)/5_stitch_ties.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_FLOW)/5_stitch_ties.v EQUIV_RTL_DIR=$(FAST_RTL_DIR)
 
 fast-early: fast-flow-ci
 	signoff run $(FAST_CONFIG) --early $(FAST_FLOW)/5_stitch.def -j $(THREADS) --out $(BUILD)/signoff/fast_early
