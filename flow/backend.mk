@@ -64,9 +64,13 @@ $(BACKEND_DIR)/7_route.odb: $(BACKEND_DIR)/route.sha256
 	$(call backend_step,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) BACKEND_ROUTE_START=$(abspath $(BACKEND_ROUTE_START)))
 	@grep -h '^route: ' $(BACKEND_LOGS)/route.log
 
-$(eval $(call content_stamp,$(BACKEND_DIR)/finish.sha256,$(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON)))
+# Faults of the sign-off's deck that the finish stage mends, as a file of
+# markers (none by default)
+BACKEND_ECO_MARKERS ?=
+
+$(eval $(call content_stamp,$(BACKEND_DIR)/finish.sha256,$(BACKEND_DIR)/7_route.odb flow/finish.tcl flow/eco_reroute.tcl $(BACKEND_COMMON) $(BACKEND_ECO_MARKERS)))
 $(BACKEND_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.sha256
-	$(call backend_step,finish)
+	$(call backend_step,finish,$(if $(BACKEND_ECO_MARKERS),ECO_MARKERS=$(abspath $(BACKEND_ECO_MARKERS))))
 	@grep -h '^finish: ' $(BACKEND_LOGS)/finish.log
 
 $(eval $(call content_stamp,$(BACKEND_DIR)/gds.sha256,$(FINAL_DEF) flow/gds.py))

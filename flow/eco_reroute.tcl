@@ -88,9 +88,28 @@ proc free_spot {inst} {
     return ""
 }
 
+# Faults that the sign-off's deck found on a finished layout, which the
+# router's checker cannot see, come from the file that ECO_MARKERS names, one
+# "net x0 y0 x1 y1" a line. Their nets are routed again in the first round,
+# and no cell moves for them.
+set forced_markers {}
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+    set stream [open $::env(ECO_MARKERS)]
+    foreach line [split [read $stream] "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {$line eq ""} continue
+        if {[llength $line] != 5} { flow_error "eco: cannot read the marker \"$line\"" }
+        lassign $line name x0 y0 x1 y1
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} { flow_error "eco: no net $name for a marker" }
+        lappend forced_markers [list $name [list $x0 $y0 $x1 $y1]]
+    }
+    close $stream
+    puts "eco: [llength $forced_markers] markers of the sign-off's deck"
+}
+
 set eco_round 0
 drt::check_drc -output_file $reports/eco_drc_0.rpt
-set markers [report_markers $reports/eco_drc_0.rpt]
+set markers [concat [report_markers $reports/eco_drc_0.rpt] $forced_markers]
 while {[llength $markers] && $eco_round < $eco_rounds} {
     incr eco_round
     set marked [lsort -unique [lmap marker $markers { lindex $marker 0 }]]
