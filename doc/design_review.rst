@@ -16,7 +16,8 @@ way against the released design, which gave the cases ECO-1 to ECO-5, and the
 release 1.2 change (specification, sections 14.2 to 14.4) gave the cases SP-1
 to SP-5, and the release 1.3 fix (specification, section 14.5) the cases MF-1
 to MF-5. The cases CD-1 to CD-5 come from the plan of the compact derivative
-of release 1.4 (specification, section 14.6).
+of release 1.4 (specification, section 14.6), and FG-1 and FG-2 from the plan
+of the 1.2 GHz grade of release 1.5 (specification, section 14.7).
 
 Each finding is listed below with its fix and the run that covers it.
 Testbench runs are named by the ``test`` argument of the top-level testbench
@@ -445,3 +446,42 @@ CD-5          spares check (revision ties), register 3  8 pairs side by side, re
               reads                                     of 0x13; gate simulation of the final         Record, section 3
                                                         netlist 24 of 24
 ============  ========================================  ============================================  ==============================
+
+The cases of the 1.2 GHz grade are given below with their fixes. Its runs
+are named as in the Release 1.5 Speed Grade Record.
+
+=====  ====================================================  ========  ==================================================  ==================================
+ID     Failing case                                          Severity  Fix                                                 Covered by
+=====  ====================================================  ========  ==================================================  ==================================
+FG-1   Release 1.3's core of 65,848 um2 holds 34,274 um2     medium    The grade keeps release 1.3's core by a setting of  counted area check of the
+       counted by the outline rule at 52.05%, about 6,264              its own. Its netlist must count no more than        synthesized netlist before the
+       um2 of it cells and taps. Each 66 um2 of cells that             release 1.3's, and start at 52.05% or less,         floorplan stage, and the
+       the grade adds raises the start by 0.1 point, so                which the patch pays for with the area it removes   floorplan check on the grade
+       copied engine inputs and faster adders at 5% more               (specification, section 14.7.4). The floorplan
+       cell area start at 52.5%. The outline rule would then           check holds the grade to release 1.3's figures.
+       give a larger core, which fails the footprint, while
+       release 1.3's core would hold more than 52%. The
+       derivative's checks (60%, edge strips, its lattice)
+       would also fail a correct grade.
+
+FG-2   CI takes about 15 minutes. The grade adds a           low       The grade's chain runs beside the others as a       the CI run's measured time of
+       synthesis at 833 ps, a flow through global                      make of its own on 6 of the 15 cores, every check   each part
+       placement with 18 macros, an equivalence proof, an              stays on every landing, and the time of each part
+       early sign-off run and a floorplan check on every               is printed (``make ci``).
+       landing, in series after the rest.
+=====  ====================================================  ========  ==================================================  ==================================
+
+The figures of the grade's cases are given below.
+
+============  ========================================  ============================================  ==============================
+Case          Check                                     Result                                        Record
+============  ========================================  ============================================  ==============================
+FG-1          counted area check, floorplan check       5,784.6 um2 of cells with the flops at their  Release 1.5 Speed Grade
+                                                        scan twins, against 6,096.6 um2 for release   Record, section 4
+                                                        1.3; 51.61% at the start of placement;
+                                                        floorplan check 15 of 15
+
+FG-2          CI                                        836 s for both chains in a clean checkout of ``bb13195``, against 904 s for release 1.4; the grade's chain 239 s beside the other                                         Release 1.5 Speed Grade
+                                                                                                      Record, section 6
+============  ========================================  ============================================  ==============================
+

@@ -534,7 +534,55 @@ The derivative's spare groups follow section 9 and the specification, section
 14.6.7. It has 52 groups, and every logic cell lies within 28.00 um of a whole
 group.
 
-12 Not Checked
+12 1.2 GHz Grade
+===============
+
+``nowra_ime-fast`` is the layout of release 1.5. It has the function, ports,
+registers, resets and port budgets of release 1.3, cycle for cycle, with
+``clk`` at 833 ps (1.2 GHz) in ``func`` (the specification, section 14.7).
+``ring_clk`` and scan shift are as in section 4. The grade takes release
+1.3's place on the chip with no change to the chip's floorplan or bumps, and
+the rules of sections 3 to 10 hold for it. Only the items below differ.
+
+12.1 Swapping the grade for release 1.3
+---------------------------------------
+
+The chip must know the following when it places the grade where release 1.3
+stood.
+
+* The outline, the signal pins (places, layers, sides and bit order) and the
+  bump lattice of section 8 are release 1.3's. The abstract's check against
+  release 1.3's passes on its header, outline and all 788 signal pins.
+* Each supply pin has release 1.3's 28 pieces and 4 more, on the extra M9
+  strap of the grid under the same bumps (``VDD`` at x = 50.5 to 51.5 um
+  under the column at x = 58.2 um, ``VSS`` at x = 265.1 to 266.1 um under
+  the column at x = 258.2 um). The chip's bump vias must land on these
+  pieces too.
+* ``clk`` is timed at 833 ps, and the neighbours' budgets stay in ps as in
+  section 3, so the ports' own figures change (section 12.2). The scan ports
+  are timed at 417 ps in ``func``, half the period.
+* The block draws about 13% more dynamic power. Its own drop is 2.60% on ``VDD`` and 2.86% on ``VSS`` at
+  112.3 mW (run H14), with every SRAM charged 2.83 mW, and it counts against the
+  chip's 3% on each rail as in section 8.
+* ``REVISION`` reads 0x13, as in release 1.3, since the function is the same.
+  The grade has its own spare groups (70), placed by the spare stage of
+  release 1.2 on its routed layout.
+
+12.2 Views
+----------
+
+The views of the grade are written from its final layout into
+``build/fast/handoff/``, with the files of section 11.4, and are never
+committed. The ``func`` timing models are written from the grade's own
+constraints, so ``clk`` is at 833 ps. The port registers see the clock at
+285.5 to 312.4 ps at SS and 186.1 to 202.5 ps at FF, with insertion at most
+317.9 ps and 203.9 ps and skew 71.3 ps and 48.8 ps. In both modes 766 of the
+786 ports agree with the block's own timing at SS, TT and FF, the two resets
+are listed as in section 7, and 18 ports have no arc. The worst
+clock-to-output per interface at SS is 566 ps on ``seed_``, 519 ps on
+``fill_``, 584 ps on ``cur_`` and 550 ps on ``res_`` (``port_timing.txt``).
+
+13 Not Checked
 ==============
 
 The items below were not checked, for the reasons given.

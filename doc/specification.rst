@@ -984,10 +984,12 @@ made in the same way on the routed database of release 1.1. Release 1.3 raises
 the default weight and is made with those spares in metal alone on the routed
 database of release 1.2. Release 1.4 keeps the layout of release 1.3 and adds
 a second, smaller layout of the same function, laid out afresh from the
-netlist of release 1.3 (section 14.6). The RTL of each ECO is a patch applied by make to a
-copy, after those of the releases before it, so the RTL and flow of the
-earlier releases stay unchanged and their databases still rebuild from the
-same checkout.
+netlist of release 1.3 (section 14.6). Release 1.5 adds a speed grade of
+release 1.3's function at 1.2 GHz on release 1.3's outline, synthesized from
+its RTL with one more patch and laid out afresh (section 14.7). The RTL of
+each ECO is a patch applied by make to a copy, after those of the releases
+before it, so the RTL and flow of the earlier releases stay unchanged and
+their databases still rebuild from the same checkout.
 
 14.1 Release 1.1
 ----------------
@@ -1493,4 +1495,307 @@ Spares              groups in every channel, every logic cell within      spares
 
 Global route        counted as for release 1.0, listed while any edge     route log, listed in the release record
 overflow            is over capacity
+==================  ====================================================  ========================================
+
+14.7 Release 1.5, 1.2 GHz grade
+-------------------------------
+
+Release 1.5 adds a speed grade, ``nowra_ime-fast``, for a chip that runs its
+core clock at 1.2 GHz. It has the function of release 1.3, cycle for cycle at
+every port, and release 1.3's die, pins and bump lattice, so that it takes
+release 1.3's place on the chip. Its RTL is that of release 1.3 with one more
+patch, ``eco/fast_rtl.patch``, and it is synthesized and laid out afresh
+through the whole flow with settings of its own (``fast/settings.tcl``).
+Releases 1.0 to 1.4 keep their RTL, flow and layouts.
+
+14.7.1 Clocks and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the period of ``clk`` in ``func`` changes. The table below gives the
+grade's clocks and budgets against those of release 1.3.
+
+==================================  ======================  ======================
+Item                                Release 1.3             Grade
+==================================  ======================  ======================
+``clk`` in ``func``, SS 0.63 V      943 ps                  833 ps (1.2 GHz)
+100 C
+
+``ring_clk``, scan shift            5.0 ns, 10 ns           the same
+
+Uncertainty, OCV, SRAM derate       28 / 8 ps, 5%, 10%      the same
+
+Port budgets                        section 3               the same, in ps
+
+Scan ports in ``func``              472 ps                  417 ps, half the period
+
+Insertion, skew at SS and FF        at most 350 ps, 80 ps   the same
+
+Port registers at SS and FF         300 and 190 ps          the same
+                                    within 25 ps
+==================================  ======================  ======================
+
+The port budgets are the neighbours' clock-to-output and the wires across the
+die, which do not shorten with the clock, so they stay in ps and the time
+inside the block shrinks by the full 110 ps. The budgets inside the block,
+counted as in section 12.1, are given below.
+
+==================================  ==============  ==============
+Path                                Release 1.3     Grade
+==================================  ==============  ==============
+``fill_`` input to register         396 ps          286 ps
+``seed_`` input to register         538 ps          428 ps
+``cur_`` input to register          491 ps          381 ps
+Register to ``res_`` output         443 ps          333 ps
+Flop to flop across regions         770 ps          665 ps
+SRAM read to read register          620 ps          515 ps
+Accumulate loop                     845 ps          740 ps
+Register to SRAM inputs             775 ps          670 ps
+==================================  ==============  ==============
+
+A port path has the period less its outside delay and the 28 ps of
+uncertainty. The core paths follow the arithmetic of section 12.1 at 833 ps,
+for example (833 - 28 - 25 - 80) x 0.95 = 665 ps. The bounds that count in
+periods of ``clk`` (the configuration crossings and the reset to ready and
+valid bounds) shrink with the period.
+
+14.7.2 Starting timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of release 1.3, timed at 833 ps with its own extracted
+parasitics and no other change (run H1), misses setup at SS by 78.8 ps on 343
+endpoints, with a total of -9,638 ps. Hold is unchanged, +19.3 ps at SS and
++12.1 ps at FF. The failing endpoints fall into the groups below.
+
+=======================================================  ============  =========
+Group                                                    Worst slack   Endpoints
+=======================================================  ============  =========
+Best select lane compare (``lane_bottom``, ``lane_top``)  -78.8 ps      15
+Row engine partial sums (``partial``)                     -72.4 ps      185
+Window store write enables and words, from ``fill_valid`` -61.4 ps      82
+Fill control (``filled``, ``set_full``, ``fill_word``,     -49.2 ps      16
+``fill_set``, ``fill_entry``)
+Best select copies, merges and penalty                    -34.0 ps      38
+Mode decision, cost accumulate                            -26.7 ps      7
+=======================================================  ============  =========
+
+The worst row engine path starts at an ``above`` flop, whose inverters drive
+27 and then 16 loads, and runs through eleven full adders. The worst lane
+compare path is a 34-bit compare chain of about 17 cells behind
+``s3_column``, and it ends in three hold buffers at the flop's D pin. The fill
+port paths pass five levels of write select decode after ``fill_valid``.
+14.7.3 RTL
+~~~~~~~~~~
+
+The patch changes the units of the groups above and leaves the ports, the
+search sequencer, the stores' read paths and the ring node as they are. Every
+register that keeps its function keeps its name. The changes are listed
+below, each with the reason why every port, every SRAM pin and every latency
+stay as in release 1.3.
+
+Row engines
+    Each absolute difference is formed as ``a + b - 2 min(a, b)`` in place of
+    the larger value plus the inverted smaller one. A pixel then selects only
+    the smaller value, 8 bits in place of 16, which halves the fan-out of its
+    ``above`` flop and of each pixel bit. The sum of each group of four
+    reference pixels, and of four current pixels, is the same for every
+    engine that reads the group, so the aligner forms it once for each bank
+    and registers it on edge 4 beside the pixels (``ref_sums``, 22 groups,
+    and ``cur_sums``, 4 groups, in each ``ime_ref_align``). Each partial sum
+    is then one tree of six operands with the constant 8, where it was eight
+    operands with the constant 4. ``partial`` holds exactly the value of
+    release 1.3, the sum of four absolute differences, for either value of
+    ``above``, and edges 5 to 7 are unchanged. The group sums load on every
+    edge, as the pixels do, so they equal the sums of the registered pixels
+    from the first edge on.
+
+Window store and fill control
+    The write select of the window store was decoded after ``fill_valid``
+    in five levels. A one-hot register ``fill_phase`` in ``ime_fill_ctrl``
+    now holds ``fill_ready`` and the word's position in its group of four
+    decoded, and the target macro is decoded from registers alone
+    (``window_write_slot``). After ``fill_valid`` only an AND gate and the
+    word select remain. Every other fill register has its next value formed
+    for both cases, with and without a fill word, and ``fill_valid`` selects
+    between them. ``enable_q``, ``write_q`` and ``word_q`` keep their D
+    functions, so each macro is written at the edge after the transfer of
+    each fill word, as section 6.6 requires, with the same address and data.
+
+Cost accumulate and best select
+    The frame SAD of a candidate equals the sum of its two field SADs modulo
+    2^16: the accumulators add the same row sums, the odd-``dy`` swap only
+    exchanges the fields, and all three clear together. Best select
+    therefore copies only the field costs and forms the frame SAD in its
+    stage 2, and the accumulators keep no frame sum. The frame copy
+    (``copy_frame``, ``s1_frame``) and the ten frame accumulators are gone,
+    and ``s2_frame`` holds the same value as in release 1.3 from the first
+    reference on.
+
+Key compare
+    The lane compare and the merge compare of 34-bit keys are written as a
+    tree of less and equal flags, six levels deep, in place of a compare
+    chain of about 17 cells. The result is exactly ``a < b``.
+
+Mode decision
+    ``field_mode`` is the sign of one 20-bit difference,
+    ``J_top + J_bottom + 4 x bias - J_frame``, in place of a 19-bit sum and
+    a compare, and the window origin is formed once for the six vector
+    adders. Both are exact identities.
+
+No change adds a cycle anywhere, moves a ready, or changes when a result is
+offered. The registers that the patch adds, moves or removes are named in the
+equivalence proof's setup (``fast/equiv_registers.txt``) with their reasons.
+14.7.4 Outline and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's core, 776 rows of 5,820 sites, which a setting
+of its own gives in place of the outline rule's size. The outline rule still
+counts the grade's netlist, and that count must be no larger than release
+1.3's, and the grade must start at 52.05% or less, the figure of release
+1.3's core. A check of the synthesized
+netlist compares both counts before the floorplan stage. The table below
+gives the counts of the synthesized netlists, release 1.3's as its own
+synthesis writes it (``make metal-synth``).
+
+=======================================  ============================  ============================
+Item                                     Release 1.3                   Grade
+=======================================  ============================  ============================
+Standard cells                           36,155                   33,811
+Flops                                    7,205                         7,373
+Standard cells, flops as scan flops      6,096.6 um2                5,784.6 um2
+``fakeram7_64x256``, 18 macros           28,009.8 um2                  28,009.8 um2
+Taps and end caps                        6,416                         6,416
+Utilization at the start of placement    52.08%                    51.61%
+=======================================  ============================  ============================
+
+Synthesis at 833 ps of release 1.3's RTL as it stands gives 5,807.5 um2 of
+cells, 236 um2 more than at 943 ps, which would start at 52.44%. The patch
+pays for its added registers (the 520 group sum bits) and
+faster structures by what it removes: the frame copies and accumulators (352
+flops), the eight-operand trees of the row engines and the select bits of the
+larger value.
+
+14.7.5 Power grid
+~~~~~~~~~~~~~~~~~
+
+The grid has the layers, widths, M9 pairs and stacks of section 11.1, and the
+bumps of section 11.2. Dynamic power rises with the clock by about 13%. The
+SRAM charge of section 11.2 is an energy per access, 2.5 mW at 1.06 GHz,
+which is 2.83 mW at 1.2 GHz, and the workload run that gives the activity
+for power and drop runs at 833 ps. At about 114 mW release 1.3's grid would
+drop about 3.1%.
+
+On the first routed layout (run H3) the drop was 3.19% on ``VDD`` and 4.16%
+on ``VSS``. Each peak lay on rails far from their pair's strap of that net:
+``VDD`` on the east side of the west channel, ``VSS`` on the west side of the
+east channel, both beside a large SRAM clock buffer at the macro's pin, and
+``VSS`` on the rows that leave the gap between the current-block macros at
+their pin edge, where repair buffers gather. The grade therefore makes three
+changes, within the bump lattice.
+
+* The buffer of each SRAM clock pin stands on the middle of its channel's
+  strap pair, where its rails are fed from both sides, as the tree's own
+  buffers do (section 10.1).
+* In each channel an extra M9 strap of the far net (``VDD`` at x = 51.00 um
+  in the west, ``VSS`` at x = 265.60 um in the east) stands 3.3 um and 3.5
+  um from the inner column's pin edge, under the bump column at x = 58.2 and
+  258.2 um, which feeds it. It has a stack on every rail of its net, and the
+  stacks under the other net's SRAM strap bridges are left out. It joins no
+  mesh strap, since a mesh strap drawn on to it would cross those bridges.
+* East of the current-block macros a strap of each net (``VDD`` at x =
+  124.00 um, ``VSS`` at x = 127.00 um) has stacks on the rows between y =
+  104.9 and 106.9 um alone, around the gap between the macros, and joins the
+  mesh.
+
+Straps 2 um from the pin edges with stacks on every rail (run H4) held every
+peak under 2% but took the escape tracks of the pin edges, and the global
+route overflowed on 111 gcell edges. With the changes above the drop is
+2.60% on ``VDD`` and 2.86% on ``VSS`` (run H14).
+
+14.7.6 Clock tree, ports and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in section 10.1, to the same targets, with the branch
+points on strap pairs of the centre region (as in section 14.6.5) and the SRAM
+clock buffers on their channel's pairs. The output port stage of section
+14.6.6 runs after the tree stage, so each output port is the only load of its
+net.
+
+At 833 ps a hold buffer on a pin that a long path shares costs that path its
+setup. Hold repair pads only ends that miss its margin and keeps the setup
+slack of every path it touches, and ``fast/hold_paths.tcl`` lists the hold
+buffers left on the 200 worst setup paths of each path group at SS. On the
+final grade (run H14) 159 of those 556 paths pass 264 hold buffers. Every
+path of ``clk`` among them keeps 192 ps of setup slack or more, so no hold
+buffer stands on a critical path of the core. The other 153 are input
+paths of the fill port, 100 of them ``fill_data`` to the fill control's write
+data registers with up to three hold buffers (169 ps at SS) each, and the
+rest from ``fill_valid`` to the write words, enables and fill state with one
+or two. These paths are a port, a buffer and a register, with no branch of
+their own to pad, because the port's early arrival of 0 ps meets the
+register's clock with no logic between them. The worst keeps +17.8 ps of
+setup slack.
+
+14.7.7 Spares and revision pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 revision tie cells leave at the floorplan, after the outline has
+counted them, and the spare stage of release 1.2 puts them back on the routed
+grade side by side at 0x13, with the groups of section 14.6.7: whole groups
+of 12, every logic cell (channel cells too) within 30 um of a whole group,
+pins clear of other nets on M1 to M3, tie wires inside each group on M1 to
+M4, and no placed cell moved.
+
+14.7.8 Equivalence
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is proved equal to release 1.3's RTL by the equivalence tool
+where their registers correspond, unit by unit (``make fast-equiv-units``).
+Ten modules are the same text in both. The fill control with the window
+store, the cost accumulate (with release 1.3's frame output taken off) and
+the mode decision are each proved against their release 1.3 form, with every
+register paired by what it holds and no register that differs by name. The
+proof does not cover two changes, in which no register of the grade holds
+what a register of release 1.3 holds:
+
+* the group sums of the aligner, which move the first adder level of the
+  row engines a stage earlier, and
+* the frame SAD formed in best select from the copied field costs, with the
+  frame copies and accumulators gone, which holds only because the
+  accumulators keep the frame sum equal to the sum of the field sums.
+
+Best select, the aligners, the row engines and the top are therefore not
+proved. The proof of the whole design (``make fast-equiv-rtl``), with these
+registers named in its setup (``fast/equiv/registers.txt``), ends without an
+answer, and stays open. The locked testbench covers these changes, at the
+result ports cycle for cycle, in all its runs at 943 and at 833 ps, and in
+gate simulation of the grade's netlists.
+
+14.7.9 Targets
+~~~~~~~~~~~~~~
+
+The grade is signed off against the targets of section 13 and its own
+limits, with those given below in place of release 1.3's.
+
+==================  ====================================================  ========================================
+Target              Value                                                 Check
+==================  ====================================================  ========================================
+Core clock          833 ps at SS, 0.63 V, 100 C                           sign-off (timing)
+
+Outline             release 1.3's die, core, macros, pins and keep-outs;  floorplan check, LEF footprint check
+                    52.05% or less at the start of placement
+
+Counted area        no more than release 1.3's synthesized netlist        counted area check before the floorplan
+
+Static IR drop      at most 3% per rail with the SRAM charged 2.83 mW,    sign-off (ir)
+                    at the power of the workload at 833 ps
+
+Function            release 1.3's, cycle for cycle at every port          locked testbench at 943 and 833 ps, gate
+                                                                          simulation, unit proofs
+
+Output ports        each port the only load of its net                    port stage, port load check, views check
+
+Spares              as section 14.7.7                                     spares check
+
+Global route        counted as for release 1.0 before detailed routing    route log, listed
+overflow            (38 edges); detailed routing starts with no more
 ==================  ====================================================  ========================================

@@ -106,6 +106,32 @@ X4    release 1.4, commit 7e67adf, make    routed, GDS       +42 ps    0        
       signoff of the five layouts from a
       clean checkout; figures of the
       derivative
+H1    release 1.3 layout timed at 833 ps   routed (1.3)      -79 ps    -9638    +12 ps   -               -      -           fast, section 2
+H2    release 1.3 RTL synthesized at 833   synthesis         -         -        -        -               -      -           fast, section 2
+      ps, four ways
+H3    unpatched netlist, release 1.3's     routed            +18 ps    0        +10 ps   46 edges        0      -           fast, section 3.1
+      core; drop 3.19% / 4.16%
+H4    extra straps 2 um from the pin       routed            +18 ps    0        +13 ps   111 edges       58     -           fast, section 3.1
+      edges; drop 3.12% / 1.88%
+H5    extra straps about 5 um from them    global route      +21 ps    0        +12 ps   91 edges        -      -           fast, section 3.1
+H6    SRAM clock buffers on their pairs;   routed            +45 ps    0        +13 ps   76 edges        0      -           fast, section 3.1
+      drop 3.34% / 3.69%
+H7    first patched netlist; drop 2.80%    routed            +17 ps    0        +12 ps   87 edges        58     -           fast, section 3.1
+      / 2.40%
+H8    keep-out at the current-block gap    global route      +5 ps     0        +12 ps   132 edges       -      -           fast, section 3.1
+H9    channel straps under the bumps;      routed            +39 ps    0        +7 ps    106 edges       0      -           fast, section 3.1
+      drop 2.24% / 2.57%
+H10   fill phase register taken out        route             +18 ps    0        +14 ps   91 edges        5      -           fast, section 3.2
+H11   markers left to the finish stage     finish            +18 ps    0        +14 ps   91 edges        1      -           fast, section 3.2
+H12   marked cells moved up to 12 rows     finish            +18 ps    0        +14 ps   91 edges        1      -           fast, section 3.2
+H13   six reroute rounds, channel spare    routed, GDS       +17 ps    0        +13 ps   91 edges        2      34,766 um2 fast, section 5
+      groups clear of M1 to M3; whole
+      sign-off: two V0 faults
+H14   V0 faults' nets routed again by the  routed, GDS       +17 ps    0        +13 ps   91 edges        0      34,766 um2 fast, section 5;
+      routed grade's finish; record of                                                                                       release, section 8
+      nowra_ime-fast
+H15   release bars of nowra_ime-fast on    routed, GDS       +17 ps    0        +13 ps   -               0      34,766 um2 release, section 8
+      the build of run H14
 ====  ===================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction

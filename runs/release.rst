@@ -379,3 +379,42 @@ Port registers FF          183.2 to 197.4 ps           186.8 to 200.3 ps
 On the new tool the clock arrival change of release 1.3 against release 1.2
 reads 0.00 to +0.02 ps at SS, and that of release 1.2 against 1.1 -0.10 to
 +0.44 ps.
+
+8 Release 1.5
+=============
+
+Release 1.5 adds the 1.2 GHz grade ``nowra_ime-fast``, release 1.3's function
+at 833 ps on release 1.3's outline, pins and bumps, synthesized from its RTL
+with ``eco/fast_rtl.patch`` and laid out afresh (``fast/``,
+``runs/fast.rst``). Its sign-off passed with the record (run H14) and with
+the release bars (run H15) on the build of the working tree at commit
+``9a0f3e0``.
+
+The flow changes of the release are settings that keep releases 1.0 to 1.4
+as they were: a core given in sites and rows, extra M9 straps, SRAM clock
+buffers on strap pairs, the rounds of the marker reroute, markers of the
+sign-off's deck for the finish stage, the mode constraints of the checks and
+views, the search radii of channel spare groups, and synthesis with another
+mode file. A clean checkout of ``dfa6c13``, which holds all of them but the
+last three, built the five earlier layouts to GDS with ``make backend
+eco-timing spares-timing metal-timing metal-synth compact-spares-layout``,
+and their DEFs kept the digests of run X4::
+
+    58faf108a3e4  build/flow/final.def
+    b1c926b81dcf  build/eco/layout/final.def
+    4d22f8b47a1e  build/spares/layout/final.def
+    1d9fcf65f707  build/metal/layout/final.def
+    d03dbda188b8  build/compact/layout/final.def
+
+The same build, brought to ``8c805ac`` (the spare sites' option) and then to
+``9a0f3e0`` (the finish stage's markers), rebuilt the spare stages of
+release 1.2 and the derivative and the finish of release 1.0, with the same
+digests. Release 1.0's synthesis at the new script also gave its netlist byte
+for byte. The sign-off runs of releases 1.0 to 1.4 were not repeated, since
+their inputs are those of run X4, and a ``make signoff`` of all six layouts
+from a clean checkout was not run for this release.
+
+The make files of releases 1.1 to 1.4 no longer read two rules for one file.
+A dry run of every target that ``make signoff`` names, and of the makes that
+their recipes start, prints the same commands as before and none of the 198
+"overriding recipe" lines, nor those of the derivative.

@@ -48,6 +48,22 @@ nowra_ime-compact,setup_slack_ns,0.042174
 nowra_ime-compact,synth_cells,36155
 nowra_ime-compact,timed_endpoints,38646
 nowra_ime-compact,wire_length_um,803534
+nowra_ime-fast,bench_block_cycles,1360
+nowra_ime-fast,bench_power_from_ns,2402
+nowra_ime-fast,bench_power_to_ns,27326
+nowra_ime-fast,cell_area_um2,6756.4
+nowra_ime-fast,core_area_um2,65847.9
+nowra_ime-fast,die_area_um2,66984
+nowra_ime-fast,excepted_endpoints,996
+nowra_ime-fast,exceptions,10
+nowra_ime-fast,hold_slack_ns,0.012889
+nowra_ime-fast,max_delays_ns,37.499
+nowra_ime-fast,period_ns,0.833
+nowra_ime-fast,power_mw,112.266
+nowra_ime-fast,setup_slack_ns,0.017033
+nowra_ime-fast,synth_cells,33811
+nowra_ime-fast,timed_endpoints,39318
+nowra_ime-fast,wire_length_um,820111
 nowra_ime-metal,bench_block_cycles,1360
 nowra_ime-metal,bench_power_from_ns,2705
 nowra_ime-metal,bench_power_to_ns,30920
