@@ -1610,15 +1610,17 @@ Row engines
 
 Window store and fill control
     The write select of the window store was decoded after ``fill_valid``
-    in five levels. A one-hot register ``fill_phase`` in ``ime_fill_ctrl``
-    now holds ``fill_ready`` and the word's position in its group of four
-    decoded, and the target macro is decoded from registers alone
-    (``window_write_slot``). After ``fill_valid`` only an AND gate and the
-    word select remain. Every other fill register has its next value formed
-    for both cases, with and without a fill word, and ``fill_valid`` selects
-    between them. ``enable_q``, ``write_q`` and ``word_q`` keep their D
-    functions, so each macro is written at the edge after the transfer of
+    in five levels. It is now decoded from ``fill_ready``, the word count and
+    the target set, all of them registers, early in the cycle
+    (``window_write_slot``), so that after ``fill_valid`` only an AND gate
+    and the word select remain. Every other fill register has its next value
+    formed for both cases, with and without a fill word, and ``fill_valid``
+    selects between them. ``enable_q``, ``write_q`` and ``word_q`` keep their
+    D functions, so each macro is written at the edge after the transfer of
     each fill word, as section 6.6 requires, with the same address and data.
+    A register of the decoded select was tried first, and the equivalence
+    proof showed that it could power up with two bits set and write two
+    macros in one cycle.
 
 Cost accumulate and best select
     The frame SAD of a candidate equals the sum of its two field SADs modulo
