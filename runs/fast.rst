@@ -224,7 +224,9 @@ the routed grade now routes those two nets again from a file of markers
 left them marked by the router, so the second round moved five cells beside
 them, all before the spare stage, which then moved none. Runs H14 and
 H15 are the ``--record`` and ``--release`` runs on that layout, built from
-commit ``9a0f3e0``. The deck of run H14 passed 258 rules on the windows that
+commit ``9a0f3e0``. Both ended at SIGNOFF PASS, with 28 checks and the
+record written in run H14 and 29 checks with the release bars in run H15.
+The deck of run H14 passed 258 rules on the windows that
 it drew (141 of 704), as for every release.
 
 The table below sets the grade's figures against release 1.3's.
@@ -284,6 +286,9 @@ early                       81 s
 check-floorplan             3 s
 compact-ci                  103 s
 ==========================  ======  ==========================  ======
+
+A clean checkout of ``91f3db2``, which adds the finish stage's markers and
+records, passed ``.ci/run`` in 890 s with run H15 beside it.
 
 The first CI run of the grade's chain (on ``8c805ac``) failed its placed
 equivalence, since the floorplan takes the revision tie cells out and the

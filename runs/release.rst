@@ -386,9 +386,10 @@ reads 0.00 to +0.02 ps at SS, and that of release 1.2 against 1.1 -0.10 to
 Release 1.5 adds the 1.2 GHz grade ``nowra_ime-fast``, release 1.3's function
 at 833 ps on release 1.3's outline, pins and bumps, synthesized from its RTL
 with ``eco/fast_rtl.patch`` and laid out afresh (``fast/``,
-``runs/fast.rst``). Its sign-off passed with the record (run H14) and with
-the release bars (run H15) on the build of the working tree at commit
-``9a0f3e0``.
+``runs/fast.rst``). Its sign-off passed with the record (run H14, 28
+checks) and with the release bars (run H15, 29 checks) on the build of the
+working tree at commit ``9a0f3e0``. CI passed on clean checkouts of
+``bb13195`` (836 s) and ``91f3db2`` (890 s).
 
 The flow changes of the release are settings that keep releases 1.0 to 1.4
 as they were: a core given in sites and rows, extra M9 straps, SRAM clock

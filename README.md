@@ -54,13 +54,13 @@ clock report on the place-and-route tool (`runs/release.rst`, section 7).
 
 Every target marked met is closed. Every sign-off configuration of releases
 1.0 to 1.4 passes in run X4, and that of the grade in runs H14 (record)
-and H15 (release bars). What each release changed, its commit, runs and build are recorded in
-`runs/release.rst`. `rtl/` and the released bench are locked as release 1.0
+and H15 (release bars). What each release changed, its commit, runs and
+build are recorded in `runs/release.rst`. `rtl/` and the released bench are locked as release 1.0
 and change only through the patches in `eco/`. The open items are these.
 
 | Item | Where it stands | Record |
 |---|---|---|
-| Global route overflow before detailed routing | in `signoff/pending`, since the sign-off does not check it; detailed routing and the sign-off's routing check are clean | `runs/compact.rst`, section 2 (the derivative's trials) |
+| Global route overflow before detailed routing | in `signoff/pending`, since the sign-off does not check it; detailed routing and the sign-off's routing check are clean | `runs/compact.rst`, section 2, and `runs/fast.rst`, section 7 (the trials of the derivative and the grade) |
 | Spare reach after the fix | three cells of release 1.3 at 30.37 um from a whole group, listed with no bar | `runs/metal.rst`, section 6 |
 | Plan figures not kept | 12 cells in 61 groups, not 13 in 50 to 60; the derivative's current-block macros 5.13 um east in place of a narrower M9 pitch, and the centre loses 21.44 um, not 21.9 um | the specification, sections 14.4 and 14.6.4 |
 | Size | nothing added to reach the planned 50,000 cells | `runs/synthesis.rst` |
