@@ -118,3 +118,41 @@ fast-equiv-units: fast-equiv-sources
 	    FAST_EQUIV_GOLDEN_FILES="fast/equiv/fill_store_release13.v $(addprefix $(FAST_EQUIV_GOLDEN_DIR)/,ime_fill_ctrl.v ime_window_store.v ime_sram_64x256.v ime_clock_gate.v)" \
 	    FAST_EQUIV_CANDIDATE_FILES="fast/equiv/fill_store_grade.v $(addprefix $(FAST_EQUIV_CANDIDATE_DIR)/,ime_fill_ctrl.v ime_window_store.v ime_sram_64x256.v ime_clock_gate.v)" \
 	    FAST_EQUIV_REGISTERS=fast/equiv/none.txt FAST_EQUIV_RUN=$(EQUIV_ROOT)/equiv/fast_fill_store
+	$(MAKE) --no-print-directory fast-equiv-key
+
+# ----------------------------------------------------------------------------
+# Key compare
+# ----------------------------------------------------------------------------
+
+# The grade's key_less, taken out of best select with its result registered,
+# against release 1.3's operator. The bad run takes four faulty copies of the
+# function, which are the edits of the five mutants that the locked
+# testbench lets through, and passes only if each proof ends not equivalent.
+FAST_KEY_SOURCE = $(EQUIV_ROOT)/equiv/fast_key_source
+FAST_KEY_MUTANTS = less_input_inverted less_term_low less_term_inverted same_term_high
+FAST_KEY_PROOF = $(MAKE) --no-print-directory fast-equiv-rtl FAST_EQUIV_TOP=ime_key_compare FAST_EQUIV_CLOCKS="'clk'" \
+                 FAST_EQUIV_GOLDEN_FILES=fast/equiv/key_compare_release13.v FAST_EQUIV_REGISTERS=fast/equiv/none.txt
+
+.PHONY: fast-equiv-key fast-equiv-key-bad
+fast-equiv-key: fast-equiv-sources
+	mkdir -p $(FAST_KEY_SOURCE)
+	python3 scripts/key_compare_unit.py --rtl $(FAST_EQUIV_CANDIDATE_DIR)/ime_best_select.v \
+	    --out $(FAST_KEY_SOURCE)/ime_key_compare.v
+	$(FAST_KEY_PROOF) FAST_EQUIV_CANDIDATE_FILES=$(FAST_KEY_SOURCE)/ime_key_compare.v \
+	    FAST_EQUIV_RUN=$(EQUIV_ROOT)/equiv/fast_key_compare
+
+fast-equiv-key-bad: fast-equiv-sources
+	@status=0; for mutant in $(FAST_KEY_MUTANTS); do \
+	    mkdir -p $(FAST_KEY_SOURCE)/$$mutant; \
+	    python3 scripts/key_compare_unit.py --rtl $(FAST_EQUIV_CANDIDATE_DIR)/ime_best_select.v \
+	        --out $(FAST_KEY_SOURCE)/$$mutant/ime_key_compare.v --mutant $$mutant || exit 1; \
+	    run=$(EQUIV_ROOT)/equiv/fast_key_$$mutant; \
+	    $(FAST_KEY_PROOF) FAST_EQUIV_CANDIDATE_FILES=$(FAST_KEY_SOURCE)/$$mutant/ime_key_compare.v \
+	        FAST_EQUIV_RUN=$$run > $(FAST_KEY_SOURCE)/$$mutant/proof.log 2>&1; \
+	    if grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$run/eqcheck.out 2>/dev/null; then \
+	        echo "fast-equiv-key-bad: $$mutant refused, as it must be"; \
+	    else \
+	        echo "fast-equiv-key-bad: FAIL: $$mutant was not found not equivalent"; \
+	        grep -h 'Verdict' $$run/eqcheck.out 2>/dev/null; status=1; \
+	    fi; \
+	done; exit $$status
