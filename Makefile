@@ -53,6 +53,7 @@ test: ci
 CI_RELEASE       = model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci \
                    equiv-placed early check-floorplan compact-ci
 CI_FAST          = metal-synth fast-function-ci fast-synth fast-area-check fast-flow-ci fast-equiv-units \
+                   fast-equiv-key-bad \
                    fast-equiv-placed fast-early
 CI_FAST_THREADS ?= 6
 # Both chains read the release 1.3 netlist, which the first to need it
