@@ -1756,8 +1756,11 @@ Ten modules are the same text in both. The fill control with the window
 store, the cost accumulate (with release 1.3's frame output taken off) and
 the mode decision are each proved against their release 1.3 form, with every
 register paired by what it holds and no register that differs by name. The
-proof does not cover two changes, in which no register of the grade holds
-what a register of release 1.3 holds:
+key compare function of best select, taken out with its result registered,
+is proved equal to release 1.3's ``<`` on 34-bit keys, so every lane and
+merge compare of the grade takes the decision of release 1.3 for the same
+keys. The proof does not cover two changes, in which no register of the
+grade holds what a register of release 1.3 holds:
 
 * the group sums of the aligner, which move the first adder level of the
   row engines a stage earlier, and

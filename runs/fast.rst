@@ -178,8 +178,16 @@ the sign-off (``make fast-function``) pass with line and branch coverage at
 100% and mutants at 27 of 30 and 18 of 20. The five surviving mutants all lie
 in the new key compare tree of best select (``key_less``), in the less and
 equal flags of the tie-break bits below the SAD, which the cases of the
-locked testbench do not reach with keys that differ there alone. No test was
-added for them, since the testbench and its cases are locked.
+locked testbench do not reach with keys that differ there alone. The
+testbench and its cases are locked, so the better test is a proof of the
+function: ``key_less``, taken out of best select with its result registered,
+is proved equal to release 1.3's ``<`` on 34-bit keys (``make
+fast-equiv-key``, part of ``make fast-equiv-units``). The sign-off's lines
+give four distinct edits of the function (two of the survivors are the same
+edit at the top and frame calls), and ``make fast-equiv-key-bad`` applies
+each to the first level's node at bit 8, the bit that the first survivor
+names. Each proof ends not equivalent. The sign-off's own count is still 27
+of 30 and 18 of 20, since its mutants run on the locked testbench alone.
 
 The first fill path of the patch kept the decoded select in a register of its
 own (``fill_phase``). The proof of the whole design then found a difference
@@ -195,6 +203,8 @@ Proof (``make fast-equiv-units``)        Result                                 
 Fill control with window store           equivalent, 16 SRAMs compared at pins      1 s
 Cost accumulate, frame output taken off  equivalent                                 1 s
 Mode decision                            equivalent                                 1 s
+Key compare against release 1.3's ``<``  equivalent; four faulty copies not         1 s
+                                         equivalent (``make fast-equiv-key-bad``)
 Whole design (``make fast-equiv-rtl``)   no answer (exit 2): 872 registers without  92 s
                                          a partner, the group sums and the frame
                                          copies
@@ -306,7 +316,8 @@ the placed netlist first.
   unpatched netlist on release 1.3's grid gave 46 (H3), which failed the
   drop.
 * The whole RTL is not proved against release 1.3's (section 4).
-* Five mutants survive, in the key compare tree (section 4).
+* Five mutants survive the locked testbench, in the key compare tree
+  (section 4). The proof of the key compare refuses each of their edits.
 * ``make signoff`` of all six layouts from a clean checkout was not run for
   this release (``runs/release.rst``, section 8).
 * Not checked: the grade in a chip-level run, and a metal fix made with its

@@ -66,7 +66,7 @@ and change only through the patches in `eco/`. The open items are these.
 | Size | nothing added to reach the planned 50,000 cells | `runs/synthesis.rst` |
 | Resets in the views | setup arcs of `rst_n` and `ring_rst_n` differ from the block's, and the chip takes their bound from the SDC | `doc/integration.rst`, section 7 |
 | Grade: proof of the whole RTL | the fill path, cost accumulate and mode decision are proved against release 1.3 unit by unit, and ten modules are the same text; the group sums of the row engines and the frame SAD of best select have no register partner, and the whole-design proof ends with no answer | the specification, section 14.7.8 |
-| Grade: surviving mutants | 5 of 50, all in the key compare tree of best select, which the locked bench's cases do not reach; the bench and cases are locked | `runs/fast.rst`, section 4 |
+| Grade: surviving mutants | 5 of 50 survive the locked bench, all in the key compare tree of best select, which its cases do not reach; the bench and cases are locked, and the proof of the key compare against release 1.3's compare refuses each of their edits (`make fast-equiv-key-bad`) | `runs/fast.rst`, section 4 |
 | Grade: abstract's supply pins | release 1.3's pieces and 4 more a rail on the channel straps under the same bumps | `doc/integration.rst`, section 12.1 |
 | Clean `make signoff` of all six layouts | not run in full for release 1.5; the five earlier layouts were rebuilt from a clean checkout with their DEF digests unchanged, and the grade was signed off on its own | `runs/release.rst`, section 8 |
 
