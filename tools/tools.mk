@@ -180,3 +180,5 @@ equiv: $(EQUIV_NETLIST)
 
 # The 1.2 GHz grade's RTL against release 1.3's
 include tools/fast_equiv.mk
+include tools/fast_equiv_select.mk
+include tools/fast_equiv_align.mk
