@@ -70,6 +70,8 @@ include fast/layout.mk
 include fast/area.mk
 include fast/spares.mk
 include fast/checks.mk
+include fast/equiv_select.mk
+include fast/equiv_align.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_gate_model.v
+// Latch and AND model of the kit's clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enabled;
+
+    always_latch
+        if (!CLK)
+            enabled = ENA | SE;
+
+    assign GCLK = CLK & enabled;
+
+endmodule
