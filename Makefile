@@ -53,8 +53,7 @@ test: ci
 CI_RELEASE       = model-check signoff-function eco-function spares-ci metal-ci metal-bench-old flow-ci \
                    equiv-placed early check-floorplan compact-ci
 CI_FAST          = metal-synth fast-function-ci fast-synth fast-area-check fast-flow-ci fast-equiv-units \
-                   fast-equiv-key-bad \
-                   fast-equiv-placed fast-early
+                   fast-equiv-key-bad fast-equiv-select fast-equiv-select-bad fast-equiv-placed fast-early
 CI_FAST_THREADS ?= 6
 # Both chains read the release 1.3 netlist, which the first to need it
 # synthesizes while the other waits
@@ -149,6 +148,8 @@ signoff: backend eco-timing spares-timing spares-handoff metal-timing metal-synt
 	    || failed="$$failed signoff-compact"; \
 	$(MAKE) --no-print-directory fast-area-check || failed="$$failed fast-area-check"; \
 	$(MAKE) --no-print-directory fast-equiv-units || failed="$$failed fast-equiv-units"; \
+	$(MAKE) --no-print-directory fast-equiv-select || failed="$$failed fast-equiv-select"; \
+	$(MAKE) --no-print-directory fast-equiv-align || failed="$$failed fast-equiv-align"; \
 	$(MAKE) --no-print-directory -k fast-own-checks || failed="$$failed fast-own-checks"; \
 	$(MAKE) --no-print-directory fast-spares-check || failed="$$failed fast-spares-check"; \
 	$(MAKE) --no-print-directory fast-handoff-check || failed="$$failed fast-handoff-check"; \
