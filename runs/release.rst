@@ -411,9 +411,42 @@ The same build, brought to ``8c805ac`` (the spare sites' option) and then to
 ``9a0f3e0`` (the finish stage's markers), rebuilt the spare stages of
 release 1.2 and the derivative and the finish of release 1.0, with the same
 digests. Release 1.0's synthesis at the new script also gave its netlist byte
-for byte. The sign-off runs of releases 1.0 to 1.4 were not repeated, since
-their inputs are those of run X4, and a ``make signoff`` of all six layouts
-from a clean checkout was not run for this release.
+for byte.
+
+Run X5 built and signed off all six layouts from a clean checkout of
+``2fb0c7d`` (``git archive`` of the commit, with ``build`` a link to an empty
+cache folder, ``make signoff THREADS=8``), in 155 minutes.
+
+====  ==============================================================  ========  ===============================
+Run   Command                                                         Time      Verdict
+====  ==============================================================  ========  ===============================
+X5    ``make signoff THREADS=8``, commit ``2fb0c7d``                  155 min   SIGNOFF PASS for all six
+                                                                                configurations (29, 30, 30, 30, 29 and 29
+                                                                                passed); ``make signoff: all passed``
+====  ==============================================================  ========  ===============================
+
+Every own check of the six layouts passed in the same run: the floorplan
+and scan checks (15 of 15 on each layout), the spares checks, the frozen
+checks of releases 1.1 and 1.2, the metal fix's checks, the views of both
+modes, the four-state checks, the grade's counted area, its unit proofs and
+its LEF footprint check (5 of 5). The log holds none of the "overriding
+recipe" or "ignoring old recipe" lines. The DEFs have these digests, those
+of run X4 for releases 1.0 to 1.4, and that of the working build of run H14
+for the grade::
+
+    58faf108a3e4  build/flow/final.def
+    b1c926b81dcf  build/eco/layout/final.def
+    4d22f8b47a1e  build/spares/layout/final.def
+    1d9fcf65f707  build/metal/layout/final.def
+    d03dbda188b8  build/compact/layout/final.def
+    7aaee7fdae9e  build/fast/layout/final.def
+
+The grade's sign-off in run X5 gave the figures of run H14 (for example
+112.3 mW) and passed its record check, 18 of 18. The commits after
+``2fb0c7d`` add the grade's proofs of the key compare, of cost accumulate
+with best select, and of the aligners with the row engines, and change no
+layout. Those proofs were run on their own (``runs/fast.rst``, section 4),
+and not inside a ``make signoff``.
 
 The make files of releases 1.1 to 1.4 no longer read two rules for one file.
 A dry run of every target that ``make signoff`` names, and of the makes that
