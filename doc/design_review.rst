@@ -458,11 +458,11 @@ FG-1   Release 1.3's core of 65,848 um2 holds 34,274 um2     medium    The grade
        um2 of it cells and taps. Each 66 um2 of cells that             release 1.3's, and start at 52.05% or less,         floorplan stage, and the
        the grade adds raises the start by 0.1 point, so                which the patch pays for with the area it removes   floorplan check on the grade
        copied engine inputs and faster adders at 5% more               (specification, section 14.7.4). The floorplan
-       cell area start at 52.5%. The outline rule would then           check holds the grade to release 1.3's figures.
-       give a larger core, which fails the footprint, while
-       release 1.3's core would hold more than 52%. The
-       derivative's checks (60%, edge strips, its lattice)
-       would also fail a correct grade.
+       cell area start at 52.5%. The outline rule would                check holds the grade to release 1.3's figures.
+       then give a larger core, which fails the footprint,
+       while release 1.3's core would hold more than 52%.
+       The derivative's checks (60%, edge strips, its
+       lattice) would also fail a correct grade.
 
 FG-2   CI takes about 15 minutes. The grade adds a           low       The grade's chain runs beside the others as a       the CI run's measured time of
        synthesis at 833 ps, a flow through global                      make of its own on 6 of the 15 cores, every check   each part
@@ -481,7 +481,8 @@ FG-1          counted area check, floorplan check       5,784.6 um2 of cells wit
                                                         1.3; 51.61% at the start of placement;
                                                         floorplan check 15 of 15
 
-FG-2          CI                                        836 s for both chains in a clean checkout of ``bb13195``, against 904 s for release 1.4; the grade's chain 239 s beside the other                                         Release 1.5 Speed Grade
-                                                                                                      Record, section 6
+FG-2          CI                                        836 s for both chains in a clean checkout of  Release 1.5 Speed Grade
+                                                        ``bb13195``, against 904 s for release 1.4;   Record, section 6
+                                                        the grade's chain 239 s beside the other
 ============  ========================================  ============================================  ==============================
 

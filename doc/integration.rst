@@ -535,7 +535,7 @@ The derivative's spare groups follow section 9 and the specification, section
 group.
 
 12 1.2 GHz Grade
-===============
+================
 
 ``nowra_ime-fast`` is the layout of release 1.5. It has the function, ports,
 registers, resets and port budgets of release 1.3, cycle for cycle, with

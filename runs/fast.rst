@@ -3,9 +3,9 @@
 .. Record of the release 1.5 speed grade
 .. ============================================================================
 
-=============================
+==============================
 Release 1.5 Speed Grade Record
-=============================
+==============================
 
 1 Method
 ========
@@ -210,6 +210,43 @@ Whole design (``make fast-equiv-rtl``)   no answer (exit 2): 872 registers witho
                                          copies
 =======================================  =========================================  ==========
 
+The units that hold the group sums and the frame SAD end without an answer
+in the equivalence tool too, in mode settled with 4, 8 and 16 ticks unseen,
+in mode replace and with the search for moved registers (``make
+fast-equiv-align-pairing``, ``make fast-equiv-select-rtl``; the longest,
+mode replace on best select, gave up after 1,239 s). Both were then proved
+by k-induction in the open formal tools, with the conditions of the
+specification, section 14.7.8. The times below are those of the working
+build at 4 threads or fewer.
+
+====================================  ============================================  ============
+Proof                                 Result                                        Wall
+====================================  ============================================  ============
+Cost accumulate and best select       pass by k-induction (depth 2, base case to 4  326 s
+                                      steps), ``make fast-equiv-select``
+Clear before load in the sequencer    pass (PDR)                                    1 s
+Partial sum lemma, one engine pair    pass                                          399 to 875 s
+Aligners and row engines              pass by k-induction (depth 2), ``make         301 to 328 s
+                                      fast-equiv-align``
+Row sums from the first edge on       fails at step 3 with ``scan_en`` high at      43 s
+                                      power-up, which the claim excepts
+Faulty best select and sequencer      no pass, and a counterexample at the ports    167 s in all
+                                      or start for a frame sum bit, a tie-break
+                                      node and a sequencer that starts at pair 1,
+                                      ``make fast-equiv-select-bad``
+Faulty aligner                        a counterexample of the row sums at step 5    323 s in all
+                                      for the constant 7 and a wrong group, ``make
+                                      fast-equiv-align-bad``
+====================================  ============================================  ============
+
+The lemma of the aligner proof, the identity ``|a - b| = a + b - 2 min(a,
+b)`` summed over four pixels, ran out of time in every bit-level solver
+tried (Yices, Z3 and ABC's PDR and iprove, 300 to 600 s each on one group).
+cvc5 proves it with its integer encoding of bit-vector sums, and the
+induction takes it as an assumption for all 20 engine pairs. CI runs the
+best-select proof and its bad run. The aligner proof, at about 20 minutes,
+runs in ``make signoff`` alone.
+
 The job of each proof has free registers in mode settled, and a script checks
 first that the registers that differ by name between the two designs are
 exactly those named in the setup, each with its reason. It refused a toy copy
@@ -315,10 +352,11 @@ the placed netlist first.
   (H8) and straps off the pin edges (H9), each gave 91 to 132 edges. The
   unpatched netlist on release 1.3's grid gave 46 (H3), which failed the
   drop.
-* The whole RTL is not proved against release 1.3's (section 4).
+* The top of the grade is not proved against release 1.3's, since the
+  proof of the whole design ends without an answer. Its changed units are
+  proved one by one (section 4), the aligners' only after the first engine
+  edge that follows power-up.
 * Five mutants survive the locked testbench, in the key compare tree
   (section 4). The proof of the key compare refuses each of their edits.
-* ``make signoff`` of all six layouts from a clean checkout was not run for
-  this release (``runs/release.rst``, section 8).
 * Not checked: the grade in a chip-level run, and a metal fix made with its
   spares.

@@ -98,23 +98,23 @@ is likewise above every figure here.
 The cells of the current netlist are listed below, from
 ``build/synth/cells.rpt``.
 
-=======================  ========
-Kind                     Count
-=======================  ========
-Standard cells           30,107
-Flops                    6,187
-Asynchronous-reset flops 4
-Clock gates              42
-Buffers and inverters    6,053
-Tie cells                2
-Other logic              17,823
-SRAM macros              18
-LVT cells                30,065 (99.9%)
-RVT cells                42 (0.1%)
-SLVT cells               0
-Cell area                4,686.8 um2
-Macro area (Liberty)     27,313.4 um2
-=======================  ========
+==========================  ==============
+Kind                        Count
+==========================  ==============
+Standard cells              30,107
+Flops                       6,187
+Asynchronous-reset flops    4
+Clock gates                 42
+Buffers and inverters       6,053
+Tie cells                   2
+Other logic                 17,823
+SRAM macros                 18
+LVT cells                   30,065 (99.9%)
+RVT cells                   42 (0.1%)
+SLVT cells                  0
+Cell area                   4,686.8 um2
+Macro area (Liberty)        27,313.4 um2
+==========================  ==============
 
 The four asynchronous-reset flops are the two stages of each reset
 synchronizer. The flops are DFFHQNx1 to x3 alone, each with an SDFH twin for
@@ -124,13 +124,13 @@ The synthesis estimate leaves 2 ps on the row engine adders. Timed by
 OpenSTA on the netlist (ideal clocks, no wires, SS, the sign-off's derates),
 the worst slack of each path group is given below.
 
-=====================  ==========  ==========  ==========  ==========
-Group                  func setup  func hold   shift setup shift hold
-=====================  ==========  ==========  ==========  ==========
-``clk``                +120.9 ps   -14.0 ps    +5,693 ps   -14.0 ps
-``ring_clk``           +2,652 ps   +10.4 ps    +5,652 ps   +10.4 ps
-bounded paths          +194.9 ps   none        +5,768 ps   none
-=====================  ==========  ==========  ==========  ==========
+=====================  ==========  ==========  ===========  ===========
+Group                  func setup  func hold   shift setup  shift hold
+=====================  ==========  ==========  ===========  ===========
+``clk``                +120.9 ps   -14.0 ps    +5,693 ps    -14.0 ps
+``ring_clk``           +2,652 ps   +10.4 ps    +5,652 ps    +10.4 ps
+bounded paths          +194.9 ps   none        +5,768 ps    none
+=====================  ==========  ==========  ===========  ===========
 
 The worst ``clk`` path runs from the core reset synchronizer to
 ``fill_ready``. The synchronizer's output reaches the ready gate through an

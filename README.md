@@ -19,7 +19,9 @@ The figures of release 1.3 and the derivative come from run X4, `make
 signoff` in a clean checkout of release 1.4 (commit `7e67adf`), with the
 project's own checks of that run. Those of the grade come from its record
 run H14 and its own checks on the layout built from commit `9a0f3e0`
-(`runs/fast.rst`). Figures marked *estimate* rest on the SRAM's typical-only timing view or on
+(`runs/fast.rst`). Run X5, `make signoff` in a clean checkout of commit
+`2fb0c7d`, rebuilt all six layouts with the same DEFs and passed every
+configuration and own check again. Figures marked *estimate* rest on the SRAM's typical-only timing view or on
 the specification's SRAM power estimates. The clock figures are those of the
 clock report on the place-and-route tool (`runs/release.rst`, section 7).
 
@@ -52,11 +54,12 @@ clock report on the place-and-route tool (`runs/release.rst`, section 7).
 
 ## 2 Status
 
-Every target marked met is closed. Every sign-off configuration of releases
-1.0 to 1.4 passes in run X4, and that of the grade in runs H14 (record)
-and H15 (release bars). What each release changed, its commit, runs and
-build are recorded in `runs/release.rst`. `rtl/` and the released bench are locked as release 1.0
-and change only through the patches in `eco/`. The open items are these.
+Every target marked met is closed. Every sign-off configuration of the six
+layouts passes in run X5 (`runs/release.rst`, section 8), the grade's also
+in runs H14 (record) and H15 (release bars). What each release changed, its
+commit, runs and build are recorded in `runs/release.rst`. `rtl/` and the
+released bench are locked as release 1.0 and change only through the patches
+in `eco/`. The open items are these.
 
 | Item | Where it stands | Record |
 |---|---|---|
@@ -65,10 +68,9 @@ and change only through the patches in `eco/`. The open items are these.
 | Plan figures not kept | 12 cells in 61 groups, not 13 in 50 to 60; the derivative's current-block macros 5.13 um east in place of a narrower M9 pitch, and the centre loses 21.44 um, not 21.9 um | the specification, sections 14.4 and 14.6.4 |
 | Size | nothing added to reach the planned 50,000 cells | `runs/synthesis.rst` |
 | Resets in the views | setup arcs of `rst_n` and `ring_rst_n` differ from the block's, and the chip takes their bound from the SDC | `doc/integration.rst`, section 7 |
-| Grade: proof of the whole RTL | the fill path, cost accumulate and mode decision are proved against release 1.3 unit by unit, and ten modules are the same text; the group sums of the row engines and the frame SAD of best select have no register partner, and the whole-design proof ends with no answer | the specification, section 14.7.8 |
+| Grade: proof of the top | every changed unit is proved against release 1.3, the aligners and row engines and best select with the accumulators by induction in the open formal tools; the aligners' row sums only after the first engine edge that follows power-up, and the whole-design proof ends with no answer | the specification, section 14.7.8 |
 | Grade: surviving mutants | 5 of 50 survive the locked bench, all in the key compare tree of best select, which its cases do not reach; the bench and cases are locked, and the proof of the key compare against release 1.3's compare refuses each of their edits (`make fast-equiv-key-bad`) | `runs/fast.rst`, section 4 |
 | Grade: abstract's supply pins | release 1.3's pieces and 4 more a rail on the channel straps under the same bumps | `doc/integration.rst`, section 12.1 |
-| Clean `make signoff` of all six layouts | not run in full for release 1.5; the five earlier layouts were rebuilt from a clean checkout with their DEF digests unchanged, and the grade was signed off on its own | `runs/release.rst`, section 8 |
 
 ## 3 Building and Testing
 
@@ -84,8 +86,9 @@ through global placement with the equivalence of its netlist, and that of
 the derivative through placement, each with its floorplan check and early
 sign-off run. Beside these, on cores of its own, runs the grade's chain: its
 bench, synthesis, counted area, flow through global placement with the
-floorplan check, unit proofs, the equivalence of its placed netlist and its
-early sign-off run. Each part prints its time.
+floorplan check, unit proofs with the induction proof of best select, the
+equivalence of its placed netlist and its early sign-off run. Each part
+prints its time.
 
 `make signoff` rebuilds every layout from a clean checkout to GDS, runs the
 project's own checks and the sign-off of each configuration in `signoff/`,
@@ -100,6 +103,8 @@ folders.
 The specification, interface, integration notes and design review are in
 `doc/`, and every run is listed in `runs/README.rst`. The project needs the
 `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off),
-OpenROAD, Verilator, KLayout and Python 3, and the synthesis, place-and-route,
+OpenROAD, Verilator, KLayout, Python 3, Yosys with SymbiYosys and Yices, and
+cvc5 (Debian package `cvc5`, for the aligner proof in `make signoff`), and
+the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, which also says
 which tool runs each step.
