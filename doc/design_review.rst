@@ -483,6 +483,8 @@ FG-1          counted area check, floorplan check       5,784.6 um2 of cells wit
 
 FG-2          CI                                        836 s for both chains in a clean checkout of  Release 1.5 Speed Grade
                                                         ``bb13195``, against 904 s for release 1.4;   Record, section 6
-                                                        the grade's chain 239 s beside the other
+                                                        the grade's chain 239 s beside the other;
+                                                        857 s on ``eaba341``, with the grade's
+                                                        chain and its induction proof 761 s
 ============  ========================================  ============================================  ==============================
 

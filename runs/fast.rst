@@ -234,8 +234,8 @@ Faulty best select and sequencer      no pass, and a counterexample at the ports
                                       or start for a frame sum bit, a tie-break
                                       node and a sequencer that starts at pair 1,
                                       ``make fast-equiv-select-bad``
-Faulty aligner                        a counterexample of the row sums at step 5    323 s in all
-                                      for the constant 7 and a wrong group, ``make
+Faulty aligner                        a counterexample of the row sums at step 5    301 to 323 s
+                                      for the constant 7 and a wrong group, ``make  in all
                                       fast-equiv-align-bad``
 ====================================  ============================================  ============
 
@@ -336,6 +336,27 @@ compact-ci                  103 s
 
 A clean checkout of ``91f3db2``, which adds the finish stage's markers and
 records, passed ``.ci/run`` in 890 s with run H15 beside it.
+
+A clean checkout of ``eaba341``, whose grade chain adds the bad run of the
+key compare proof, the induction proof of best select and its bad run,
+passed ``.ci/run`` in 857 s. The grade's chain took 761 s beside the
+release chain's 855 s, and its parts took these times.
+
+==========================  ======
+Grade chain part            Time
+==========================  ======
+metal-synth                 8 s
+fast-function-ci            83 s
+fast-synth                  8 s
+fast-area-check             6 s
+fast-flow-ci                20 s
+fast-equiv-units            23 s
+fast-equiv-key-bad          18 s
+fast-equiv-select           338 s
+fast-equiv-select-bad       142 s
+fast-equiv-placed           24 s
+fast-early                  91 s
+==========================  ======
 
 The first CI run of the grade's chain (on ``8c805ac``) failed its placed
 equivalence, since the floorplan takes the revision tie cells out and the
