@@ -1222,6 +1222,442 @@ of its scan twin, and the taps are counted over the core at the start of
 placement. Spares are not counted. The two outlines are compared below, the
 derivative's from its first floorplan run.
 
+=======================================  ============================  ============================
+Item                                     Release 1.3                   Derivative
+=======================================  ============================  ============================
+Netlist counted                          release 1.0 at RTL freeze,    release 1.3, 36,155 cells
+                                         36,064 cells
+
+Standard cells, flops as scan flops      6,074.9 um2                   6,096.6 um2
+
+``fakeram7_64x256``, 18 macros           28,009.8 um2                  28,009.8 um2
+
+Taps and end caps                        6,416                         5,583
+
+Target utilization                       52%                           60%
+
+Core                                     314.280 x 209.520 um,         292.842 x 195.210 um,
+                                         776 rows of 5,820 sites       723 rows of 5,423 sites
+
+Die                                      316.440 x 211.680 um,         295.002 x 197.370 um,
+                                         66,984 um2                    58,224.5 um2
+
+Utilization at the start of placement    52.05%                        59.95%
+
+Keep-outs                                15 macro gaps                 15 macro gaps and 8 edge
+                                                                       strips
+=======================================  ============================  ============================
+
+At 60%, less the tap share of about 0.3%, the core needs about 57,130 um2. A
+3:2 rectangle of that area on the row and site grid is 723 rows by 5,423
+sites, and the die is 13.1% smaller than that of release 1.3. The 16 revision
+tie cells are counted with the netlist and then taken out for the spare stage
+(section 14.6.7).
+
+A stack of four macros with the three keep-out gaps between them (1.056,
+1.104 and 1.056 um) is 190.416 um high. Release 1.3 leaves 9.58 um of core
+below each stack and 9.53 um above it. The derivative leaves 2.42 um below
+and 2.37 um above. These eight strips between the stacks and the core's top
+and bottom edges lie under the floorplan's short-row limit of 14 um, so they
+are kept out of placement like the gaps between stacked macros (section 9.5).
+Their rows stay, because their rails join the grid across the columns, and
+their 44 taps are removed.
+
+14.6.2 Centre region
+~~~~~~~~~~~~~~~~~~~~
+
+A side still takes 86.5 um (section 9.2), so all of the 21.44 um that the core
+loses in width comes out of the centre region between the inner columns. The
+centre and its M6 crossing bands are given below. A band is sized for 256
+wires at half of the M6 tracks (32.77 um) and stands above or below the
+current block macros. Those macros stand 5.13 um east of the west inner
+column, against 1.08 um in release 1.3 (section 14.6.4), and the gap is kept
+out like the other macro gaps.
+
+=================  ==========================  ==========================
+Item               Release 1.3                 Derivative
+=================  ==========================  ==========================
+Centre region      x = 87.58 to 228.86 um      x = 87.58 to 207.42 um
+Width              141.28 um                   119.84 um (15% less)
+Bank 0 band        y = 153.22 to 185.98 um     y = 146.06 to 178.83 um
+Bank 1 band        y = 25.74 to 58.51 um       y = 18.59 to 51.36 um
+M9 straps over it  22 (11 pairs)               18 (9 pairs)
+=================  ==========================  ==========================
+
+The count below covers the vertical layers M5 and M7, of which the centre
+loses 15% of the tracks with its width. M3, which the cells' local wiring
+shares, is not counted. Each M9 strap has a via stack on every rail of its net
+that it crosses, and the stack's pads on M5 and M7 (0.37 um wide) keep a
+column of tracks free of signals. The tracks across the centre and those that
+the stacks block are given below. A track counts as blocked where a supply
+shape on its layer lies on it within 2 um of a cut line. In release 1.3 the
+strap at x = 121.95 um lies over the pin edge of the current block macros,
+where the grid leaves out its stacks, so 9 fewer M5 tracks and 7 fewer M7
+tracks are blocked at mid-height.
+
+=====  =====  ==================  ==================  ==================  ==================
+Layer  Pitch  Tracks, 1.3         Blocked, 1.3        Tracks, derivative  Blocked, derivative
+=====  =====  ==================  ==================  ==================  ==================
+M5     48 nm  2,943               190 to 199          2,497               165
+M7     64 nm  2,207               153 to 160          1,872               130
+=====  =====  ==================  ==================  ==================  ==================
+
+The need is taken from the routed layout of release 1.3, which has the same
+netlist and arrangement. It is the number of tracks that vertical wires take
+where they cross a horizontal cut line over the centre, counted at five
+heights: midway between the bank 0 band and the core's top edge (north), in
+the middle of each band, at the middle of the core, and midway between the
+bank 1 band and the core's bottom edge (south). Each net is classed by the
+first driver behind it that is no buffer. The fill class is the ``fill_data``
+ports and the window write registers, the seed class the ``seed_`` ports and
+the seed conversion registers. A clock net on its non-default rule takes three
+tracks. The counts are given below, with the release 1.3 need as a share of
+the derivative's free tracks at the same cut.
+
+======  ======  ==========  ====  ====  =====  =====  ====  ====  ===========  ===========
+Cut     y, 1.3  y, deriv.   Fill  Seed  Clock  Other  M5    M7    M5 use,      M7 use,
+        (um)    (um)                                              derivative   derivative
+======  ======  ==========  ====  ====  =====  =====  ====  ====  ===========  ===========
+north   198.29  187.56      32    3     11     8      33    21    1%           1%
+bank 0  169.60  162.45      20    9     18     18     41    24    2%           1%
+middle  105.84  98.69       0     0     54     896    600   350   26%          20%
+bank 1  42.13   34.98       0     0     60     537    455   142   20%          8%
+south   13.41   9.84        0     0     9      46     38    17    2%           1%
+======  ======  ==========  ====  ====  =====  =====  ====  ====  ===========  ===========
+
+Between the bands the need of release 1.3 peaks at 965 tracks at y = 109.27
+um, 629 on M5 and 336 on M7, which is 27% and 19% of the derivative's free
+tracks. The vertical routes over the centre are the engines' traffic between
+the two crossing bands. The fill bus takes 32 tracks at the north cut and
+none at the middle and south cuts, since the routed layout brings it to the
+lower macro rows outside the centre. The loss of 15% of the tracks is
+therefore not expected to limit the vertical routes of the derivative. The
+track counts are generated by ``scripts/centre_tracks.py`` from the final DEF
+of release 1.3 and the DEF of the derivative's grid stage.
+
+14.6.3 Bumps
+~~~~~~~~~~~~
+
+The drop of the derivative is computed with its own bump lattice, on the 50 um
+pitch and with the 16 um pads of section 11.2. The lattice of release 1.3
+would give the derivative's smaller die fewer ``VSS`` bumps than ``VDD``
+bumps and no column over the east outer macro column, so its starts move as
+given below. The starts are options of the script that writes the sign-off's
+feed points.
+
+=======  ====================================  =====  ====================================  =====
+Rail     Lattice of release 1.3 (um)           Bumps  Lattice of the derivative (um)        Bumps
+=======  ====================================  =====  ====================================  =====
+``VDD``  x = 8.2 + 50 i, y = 25 + 50 j         24     x = 20 + 50 i, y = 12.5 + 50 j        24
+``VSS``  x = 8.2 + 50 i, y = 50 + 50 j         18     x = 20 + 50 i, y = 37.5 + 50 j        24
+=======  ====================================  =====  ====================================  =====
+
+On the derivative ``i`` runs from 0 to 5 and ``j`` from 0 to 3. The
+derivative's columns stand at x = 20, 70, 120, 170, 220 and 270 um, one over
+each macro column and two over the centre. Release 1.3's columns would stand
+at x = 8.2 to 258.2 um, the last in the east channel (the east outer column
+starts at x = 260.67 um), and its fourth ``VSS`` row at y = 200 um would lie
+off the die. At 101 mW each of the 24 bumps of a rail carries about 6.0 mA,
+against 5.2 mA for the 28 bumps of release 1.3.
+
+14.6.4 Power grid
+~~~~~~~~~~~~~~~~~
+
+The grid has the layers, widths and stacks of section 11.1. Its M9 pairs
+still stand in the middle of both SRAM channels, at x = 44.33 and 250.67 um,
+206.34 um apart. Rounding that distance over the 12.5 um strap pitch would
+give 17 pairs at 12.138 um and put the die centre, where the clock root and
+trunk stand (section 10.1), midway between two pairs. The derivative
+therefore fixes the number of pairs at 16, by a setting of its own. The grid
+of the two layouts is given below.
+
+=================================  ==========================  ==========================
+Item                               Release 1.3                 Derivative
+=================================  ==========================  ==========================
+Channel middles                    x = 44.33 and 272.11 um     x = 44.33 and 250.67 um
+Pairs between them                 18, rounded                 16, fixed
+M9 pair pitch                      12.654 um                   12.896 um
+Pair middle at the die centre      x = 158.22 um, 9 pitches    x = 147.50 um, 8 pitches
+=================================  ==========================  ==========================
+
+The die centre lies midway between the channel middles, so a pair's middle
+falls on it only for an even number of pairs. The pitches in the table are
+counted from the west channel middle. The static drop is held to the limit of
+section 11.2 on the routed derivative, at the power of its workload run at TT
+(about 101 mW, as in release 1.3). A rail above about 2.7% needs more feed.
+A narrower pitch with an even count, 18 pairs at 11.463 um, would put a
+second strap of each net into both channels, where the grid joins exactly one
+pair to the SRAM straps (section 11.1). The derivative therefore moves the
+current-block macros, which the bump columns at x = 70 and 120 um miss. They
+stand 5.13 um east of the west inner column (1.08 um in release 1.3), so
+that the ``VSS`` strap at x = 123.41 um lies over them, 2.55 um inside their
+pin edge and under the bump column at x = 120 um. With the macros 1.08 um
+from the column the routed derivative read 3.51% on ``VDD`` and 5.46% on
+``VSS`` at those macros. With the move it reads 2.20% and 2.50% at 100.6 mW,
+and 1.95% and 1.16% at the clock root (run C12).
+
+14.6.5 Clock tree
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree has the structure of section 10.1 and is held to its figures
+at SS and FF, the arrival at the port registers included. It is built to the
+nominal arrival at the port registers and not to the least insertion that the
+smaller die allows, because the neighbouring stages build their trees to the
+same nominal. The root and the trunk stand in the middle of the M9 pair at the
+die centre (section 14.6.4). The branch points take the strap pairs of the
+centre region only. On the narrower die the pair nearest the west branch
+positions is that of the west channel, 103 um from the root across the inner
+column, and that arm came out 38 ps slower at FF once globally routed.
+
+The tree of the derivative is given below (run C12).
+
+======  ==========  ======  ==========  =====================  ============
+Corner  Insertion   Skew    SRAM lead   Port registers         Nominal
+======  ==========  ======  ==========  =====================  ============
+SS      324.1 ps    69.4    33.8 ps     295.4 to 315.0 ps      300 ps
+FF      205.0 ps    46.8    20.7 ps     187.8 to 205.0 ps      190 ps
+======  ==========  ======  ==========  =====================  ============
+
+14.6.6 Output ports
+~~~~~~~~~~~~~~~~~~~
+
+The flow of release 1.0 leaves output port nets that also drive cells inside
+the block (section 14.1). The derivative applies the rule of release 1.1 as a
+stage of its own flow, after the clock tree stage has given the ports their
+buffers. Where a port buffer of the tree stage drives the port, the net's
+other loads move to that buffer's input. Every other such port gets a
+``BUFx4_ASAP7_75t_L`` of its own at its pin, and the old driver and loads keep
+the old net. The stage stops if any output port net still drives a cell
+inside the block.
+
+In the derivative (run C10) the loads of 2 port nets (``res_valid`` and
+``ring_in_ready``) moved ahead of their port buffers, and 34 ports got a
+buffer of their own. The first run of the stage, on an earlier placement
+(run C1), gave 38.
+
+14.6.7 Spares and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of release 1.2 (section 14.4) runs on the routed derivative,
+with the groups, cells and tie rule of that section. Its groups take only
+fill sites where no other net's wire on M1 to M3 lies over or within 45 nm of
+a spare's pin, and the tie wires of each group are routed inside the group on
+M1 to M4 among the held wires of every other net. No placed cell moves.
+Groups stand in every channel, at its two mouths, in its middle rows and in
+each M6 band that crosses it. Every logic cell, the channel cells included,
+must lie within 30 um of the farthest cell of a whole group.
+
+The 16 revision tie cells are taken out at the floorplan, after the outline
+has counted them, and the spare stage puts them back on the routed layout as
+it placed them in release 1.2. Each output net keeps its loads meanwhile. The
+two cells of a pair stand side by side, and no other net's wire lies over or
+beside the pin of the unused cell. ``REVISION`` reads 0x13, as on the layout of
+release 1.3 (section 7.1).
+
+The stage placed 52 groups (624 cells), 8 in the west channel and 10 in the
+east one, each channel with one group in an M6 band. Every one of the 48,334
+logic cells lies within 28.00 um of a whole group, 15.33 um on average. Where
+no site clear of M3 lay near enough (12 groups), a group stands on a site
+clear of M1, M2 and clock nets' M3, and the other nets' M3 wires over its pins
+are routed again with every spare pin kept clear. The stage routes 395 nets
+in all, none of them a clock net, and every pin of the 52 groups and of the 8
+unused tie cells is 45 nm clear of other nets' wires on M1 to M3 (run C12).
+
+14.6.8 Targets
+~~~~~~~~~~~~~~
+
+The derivative is signed off against the targets of section 13, except those
+given below.
+
+=====================  ====================================================  ========================================
+Target                 Value                                                 Check
+=====================  ====================================================  ========================================
+Outline                3:2, 60% utilization at the start of placement,       floorplan check
+                       spares not counted
+
+Keep-outs              the macro gaps and the 8 strips of section 14.6.1     floorplan check
+
+Bumps                  the lattice of section 14.6.3                         sign-off (ir) with the derivative's
+                                                                             feed points
+
+M9 pairs               16, a pair's middle at the die centre                 grid stage, sign-off (ir) at the clock
+                                                                             root
+
+Static IR drop         as in section 13, and more feed where a rail is       sign-off (ir)
+                       above about 2.7% (section 14.6.4)
+
+Output ports           each port the only load of its net                    port stage, port load check, views check
+
+Spares                 groups in every channel, every logic cell within      spares check (groups, reach, tie wires,
+                       30 um of a whole group, no placed cell moved          pin clearance, change size)
+
+``REVISION``           0x13, each pair side by side                          spares check (revision ties)
+
+Global route overflow  counted as for release 1.0, listed while any edge     route log, listed in the release record
+                       is over capacity
+=====================  ====================================================  ========================================
+
+14.7 Release 1.5, 1.2 GHz grade
+-------------------------------
+
+Release 1.5 adds a speed grade, ``nowra_ime-fast``, for a chip that runs its
+core clock at 1.2 GHz. It has the function of release 1.3, cycle for cycle at
+every port, and release 1.3's die, pins and bump lattice, so that it takes
+release 1.3's place on the chip. Its RTL is that of release 1.3 with one more
+patch, ``eco/fast_rtl.patch``, and it is synthesized and laid out afresh
+through the whole flow with settings of its own (``fast/settings.tcl``).
+Releases 1.0 to 1.4 keep their RTL, flow and layouts.
+
+14.7.1 Clocks and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the period of ``clk`` in ``func`` changes. The table below gives the
+grade's clocks and budgets against those of release 1.3.
+
+======================================  ======================  ======================
+Item                                    Release 1.3             Grade
+======================================  ======================  ======================
+``clk`` in ``func``, SS 0.63 V 100 C    943 ps                  833 ps (1.2 GHz)
+
+``ring_clk``, scan shift                5.0 ns, 10 ns           the same
+
+Uncertainty, OCV, SRAM derate           28 / 8 ps, 5%, 10%      the same
+
+Port budgets                            section 3               the same, in ps
+
+Scan ports in ``func``                  472 ps                  417 ps, half the period
+
+Insertion, skew at SS and FF            at most 350 ps, 80 ps   the same
+
+Port registers at SS and FF             300 and 190 ps          the same
+                                        within 25 ps
+======================================  ======================  ======================
+
+The port budgets are the neighbours' clock-to-output and the wires across the
+die, which do not shorten with the clock, so they stay in ps and the time
+inside the block shrinks by the full 110 ps. The budgets inside the block,
+counted as in section 12.1, are given below.
+
+==================================  ==============  ==============
+Path                                Release 1.3     Grade
+==================================  ==============  ==============
+``fill_`` input to register         396 ps          286 ps
+``seed_`` input to register         538 ps          428 ps
+``cur_`` input to register          491 ps          381 ps
+Register to ``res_`` output         443 ps          333 ps
+Flop to flop across regions         770 ps          665 ps
+SRAM read to read register          620 ps          515 ps
+Accumulate loop                     845 ps          740 ps
+Register to SRAM inputs             775 ps          670 ps
+==================================  ==============  ==============
+
+A port path has the period less its outside delay and the 28 ps of
+uncertainty. The core paths follow the arithmetic of section 12.1 at 833 ps,
+for example (833 - 28 - 25 - 80) x 0.95 = 665 ps. The bounds that count in
+periods of ``clk`` (the configuration crossings and the reset to ready and
+valid bounds) shrink with the period.
+
+14.7.2 Starting timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of release 1.3, timed at 833 ps with its own extracted
+parasitics and no other change (run H1), misses setup at SS by 78.8 ps on 343
+endpoints, with a total of -9,638 ps. Hold is unchanged, +19.3 ps at SS and
++12.1 ps at FF. The failing endpoints fall into the groups below.
+
+====================================================================================  ============  =========
+Group                                                                                 Worst slack   Endpoints
+====================================================================================  ============  =========
+Best select lane compare (``lane_bottom``, ``lane_top``)                              -78.8 ps      15
+Row engine partial sums (``partial``)                                                 -72.4 ps      185
+Window store write enables and words, from ``fill_valid``                             -61.4 ps      82
+Fill control (``filled``, ``set_full``, ``fill_word``, ``fill_set``, ``fill_entry``)  -49.2 ps      16
+Best select copies, merges and penalty                                                -34.0 ps      38
+Mode decision, cost accumulate                                                        -26.7 ps      7
+====================================================================================  ============  =========
+
+The worst row engine path starts at an ``above`` flop, whose inverters drive
+27 and then 16 loads, and runs through eleven full adders. The worst lane
+compare path is a 34-bit compare chain of about 17 cells behind
+``s3_column``, and it ends in three hold buffers at the flop's D pin. The fill
+port paths pass five levels of write select decode after ``fill_valid``.
+
+14.7.3 RTL
+~~~~~~~~~~
+
+The patch changes the units of the groups above and leaves the ports, the
+search sequencer, the stores' read paths and the ring node as they are. Every
+register that keeps its function keeps its name. The changes are listed
+below, each with the reason why every port, every SRAM pin and every latency
+stay as in release 1.3.
+
+Row engines
+    Each absolute difference is formed as ``a + b - 2 min(a, b)`` in place of
+    the larger value plus the inverted smaller one. A pixel then selects only
+    the smaller value, 8 bits in place of 16, which halves the fan-out of its
+    ``above`` flop and of each pixel bit. The sum of each group of four
+    reference pixels, and of four current pixels, is the same for every
+    engine that reads the group, so the aligner forms it once for each bank
+    and registers it on edge 4 beside the pixels (``ref_sums``, 22 groups,
+    and ``cur_sums``, 4 groups, in each ``ime_ref_align``). Each partial sum
+    is then one tree of six operands with the constant 8, where it was eight
+    operands with the constant 4. ``partial`` holds exactly the value of
+    release 1.3, the sum of four absolute differences, for either value of
+    ``above``, and edges 5 to 7 are unchanged. The group sums load on every
+    edge, as the pixels do, so they equal the sums of the registered pixels
+    from the first edge on.
+
+Window store and fill control
+    The write select of the window store was decoded after ``fill_valid``
+    in five levels. It is now decoded from ``fill_ready``, the word count and
+    the target set, all of them registers, early in the cycle
+    (``window_write_slot``), so that after ``fill_valid`` only an AND gate
+    and the word select remain. Every other fill register has its next value
+    formed for both cases, with and without a fill word, and ``fill_valid``
+    selects between them. ``enable_q``, ``write_q`` and ``word_q`` keep their
+    D functions, so each macro is written at the edge after the transfer of
+    each fill word, as section 6.6 requires, with the same address and data.
+    A register of the decoded select was tried first, and the equivalence
+    proof showed that it could power up with two bits set and write two
+    macros in one cycle.
+
+Cost accumulate and best select
+    The frame SAD of a candidate equals the sum of its two field SADs modulo
+    2^16: the accumulators add the same row sums, the odd-``dy`` swap only
+    exchanges the fields, and all three clear together. Best select
+    therefore copies only the field costs and forms the frame SAD in its
+    stage 2, and the accumulators keep no frame sum. The frame copy
+    (``copy_frame``, ``s1_frame``) and the ten frame accumulators are gone,
+    and ``s2_frame`` holds the same value as in release 1.3 from the first
+    reference on.
+
+Key compare
+    The lane compare and the merge compare of 34-bit keys are written as a
+    tree of less and equal flags, six levels deep, in place of a compare
+    chain of about 17 cells. The result is exactly ``a < b``.
+
+Mode decision
+    ``field_mode`` is the sign of one 20-bit difference,
+    ``J_top + J_bottom + 4 x bias - J_frame``, in place of a 19-bit sum and
+    a compare, and the window origin is formed once for the six vector
+    adders. Both are exact identities.
+
+No change adds a cycle anywhere, moves a ready, or changes when a result is
+offered. The registers that the patch adds, moves or removes are named in the
+equivalence proof's setup (``fast/equiv_registers.txt``) with their reasons.
+
+14.7.4 Outline and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's core, 776 rows of 5,820 sites, which a setting
+of its own gives in place of the outline rule's size. The outline rule still
+counts the grade's netlist, and that count must be no larger than release
+1.3's, and the grade must start at 52.05% or less, the figure of release
+1.3's core. A check of the synthesized
+netlist compares both counts before the floorplan stage. The table below
+gives the counts of the synthesized netlists, release 1.3's as its own
+synthesis writes it (``make metal-synth``).
+
 =======================================  ============  ============
 Item                                     Release 1.3   Grade
 =======================================  ============  ============
