@@ -65,7 +65,7 @@ in `eco/`. The open items are these.
 |---|---|---|
 | Global route overflow before detailed routing | in `signoff/pending`, since the sign-off does not check it; detailed routing and the sign-off's routing check are clean | `runs/compact.rst`, section 2, and `runs/fast.rst`, section 7 (the trials of the derivative and the grade) |
 | Spare reach after the fix | three cells of release 1.3 at 30.37 um from a whole group, listed with no bar | `runs/metal.rst`, section 6 |
-| Plan figures not kept | 12 cells in 61 groups, not 13 in 50 to 60; the derivative's current-block macros 5.13 um east in place of a narrower M9 pitch, and the centre loses 21.44 um, not 21.9 um | the specification, sections 14.4 and 14.6.4 |
+| Plan figures not kept | 12 cells in 61 groups, not 13 in 50 to 60; the derivative's current-block macros 5.13 um east in place of a narrower M9 pitch, and the centre loses 21.44 um, not 21.9 um | the specification, sections 14.4, 14.6.2 and 14.6.4 |
 | Size | nothing added to reach the planned 50,000 cells | `runs/synthesis.rst` |
 | Resets in the views | setup arcs of `rst_n` and `ring_rst_n` differ from the block's, and the chip takes their bound from the SDC | `doc/integration.rst`, section 7 |
 | Grade: proof of the top | every changed unit is proved against release 1.3, the aligners and row engines and best select with the accumulators by induction in the open formal tools; the aligners' row sums only after the first engine edge that follows power-up, and the whole-design proof ends with no answer | the specification, section 14.7.8 |
