@@ -355,11 +355,17 @@ At ``COLUMNS = 8`` best select has one lane, and the ending tag can already
 name the next reference in the cycle in which the winners are complete, so the
 bias is registered with the centre and not selected in that cycle. A weight or
 bias written while a reference runs is first used by the next reference to
-start (section 7.1). A result buffer entry is taken from its reference's start
-until its result transfers. Once started, a reference runs to its end without
-a stall. When every condition holds at the last read of a reference, the next
-reference issues its first read in the following cycle, so back-to-back
-references take exactly ``PASSES x 136`` cycles each.
+start (section 7.1).
+
+Once started, a reference runs to its end without a stall. Each condition is
+sampled at a rising edge: it holds at an edge when it held in the cycle that
+ends there. A window set and a block's current words are complete from the
+edge at which their last word transfers, and a result buffer entry is taken
+from its reference's start until the edge after the one at which its result
+transfers. When every condition holds at an edge that registers the running
+reference's last read address, or at an edge while no reference runs, the
+next reference registers its first read address at the following edge, so
+back-to-back references take exactly ``PASSES x 136`` cycles each.
 
 6.4 Latencies
 -------------
