@@ -207,6 +207,7 @@ Weight or bias written in a reference  The running reference keeps the weight an
                                        completed before that start.
 ``res_ready`` low                      The result stays offered. The search continues while a result
                                        entry is free and waits at the next reference start otherwise.
+                                       ``res_valid`` is low in the cycle after each transfer.
 Core reset during a transfer           The transfer is dropped with every reference in flight. All
                                        neighbours on ``clk`` are reset with the block.
 Ring reset with packets in flight      The packets are dropped. The whole ring is reset together.

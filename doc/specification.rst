@@ -572,8 +572,8 @@ Core reset                          Clears the count and both core toggles. The 
 The ring returns the status and configuration request toggles that it has
 seen to the core through two-flop synchronizers, as acknowledgements. The core
 changes neither toggle while its acknowledgement differs, so two results that
-transfer in consecutive cycles never flip the status toggle faster than the
-ring can follow. The configuration words are not acknowledged and can change
+transfer two cycles apart never flip the status toggle faster than the ring
+can follow. The configuration words are not acknowledged and can change
 once a ``ring_clk`` cycle, so the ``ring_clk`` period must exceed four ``clk``
 periods plus the crossing's path delay, which holds in ``func``.
 
