@@ -328,10 +328,11 @@ Reference index ``r`` (0 or 1) has two window sets. The fill of each reference
 goes to the set of its index that was filled least recently, and the search of
 a reference reads the set that its fill wrote. A set is free when the last read
 of its search has been issued. Up to four windows are therefore held: the one
-being searched and three filled ahead. The seed queue holds the seeds of the
-three references that can fill ahead of the running one. The current block
-store alternates between its two macros by block, and a macro is free when the
-last read of the block's last reference has been issued.
+being searched and three filled ahead. A seed leaves the queue when its
+reference starts, and the queue holds four seeds, those still being converted
+included. The current block store alternates between its two macros by
+block, and a macro is free when the last read of the block's last reference
+has been issued.
 
 6.3 Starting a reference
 ------------------------
