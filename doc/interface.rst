@@ -146,7 +146,8 @@ Bits     Field        Content
 
 A request for the ``n``-th node after the controller (the first being node 0)
 is sent with ``hops = n``. A write returns the register's new value, and a
-write to a read-only address changes nothing and returns its value.
+write to a read-only address changes nothing and returns its value. A reply
+keeps the request's ``addr`` and ``write`` bits and has ``hops`` 0.
 
 3.2 Registers
 -------------
