@@ -531,7 +531,10 @@ address changes nothing and returns the register's value. Every other request
 passes with its hop count decreased by one. A reply passes every node
 unchanged, whatever its hop count, and only the ring controller consumes it.
 The node holds packets in a two-entry buffer, so ``ring_in_ready`` and
-``ring_out_valid`` come from registers, and it keeps their order.
+``ring_out_valid`` come from registers, and it keeps their order. A packet that
+the node accepts while it holds no packet, or while its only packet leaves, is
+offered on ``ring_out_`` from the edge that accepts it, so the node passes one
+packet a cycle.
 
 7.3 Crossing between the clocks
 -------------------------------
