@@ -593,7 +593,8 @@ reads 0), the core takes the defaults, and ``STATUS`` reads 0 until the status
 handshake completes and then the core's count. The core takes the default
 weight and bias only through the held words, so a reference that starts
 before the copy uses the earlier ones. Each handshake completes within 12
-cycles of ``ring_clk`` in ``func``. Core resets repeated less than about 26
+cycles of ``ring_clk`` in ``func``, counted from the ``ring_clk`` edge that
+accepts the write, or from the event in the table above. Core resets repeated less than about 26
 ``clk`` cycles apart delay the ``STATUS`` update until they stop.
 
 8 Test Structures
