@@ -584,18 +584,19 @@ periods plus the crossing's path delay, which holds in ``func``.
 The core's configuration copy has no reset. A core reset clears a valid flag,
 which is set when the copy is next loaded, and no reference starts while it is
 clear. The core therefore reloads the held words before its first reference.
-After a core reset alone the ring's ``STATUS`` reads 0 once the handshake has
-completed, whatever the count was before. ``FIELD_BIAS`` keeps its value in
-the ring, and the core reloads it with the weight through the configuration
-request, so every reference after the reset uses the value last written.
-After a ring reset alone the registers read their defaults (``FIELD_BIAS``
-reads 0), the core takes the defaults, and ``STATUS`` reads 0 until the status
-handshake completes and then the core's count. The core takes the default
-weight and bias only through the held words, so a reference that starts
-before the copy uses the earlier ones. Each handshake completes within 12
-cycles of ``ring_clk`` in ``func``, counted from the ``ring_clk`` edge that
-accepts the write, or from the event in the table above. Core resets repeated less than about 26
-``clk`` cycles apart delay the ``STATUS`` update until they stop.
+After a core reset alone the ring's ``STATUS`` keeps the last count that the
+core sent before the reset, and reads 0 once the handshake has completed.
+``FIELD_BIAS`` keeps its value in the ring, and the core reloads it with the
+weight through the configuration request, so every reference after the reset
+uses the value last written. After a ring reset alone the registers read their
+defaults (``FIELD_BIAS`` reads 0), the core takes the defaults, and ``STATUS``
+reads 0 until the status handshake completes and then the core's count. The
+core takes the default weight and bias only through the held words, so a
+reference that starts before the copy uses the earlier ones. Each handshake
+completes within 12 cycles of ``ring_clk`` in ``func``, counted from the
+``ring_clk`` edge that accepts the write, or from the event in the table
+above. Core resets repeated less than about 26 ``clk`` cycles apart delay the
+``STATUS`` update until they stop.
 
 8 Test Structures
 =================
