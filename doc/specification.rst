@@ -578,8 +578,10 @@ seen to the core through two-flop synchronizers, as acknowledgements. The core
 changes neither toggle while its acknowledgement differs, so two results that
 transfer two cycles apart never flip the status toggle faster than the ring
 can follow. The configuration words are not acknowledged and can change
-once a ``ring_clk`` cycle, so the ``ring_clk`` period must exceed four ``clk``
-periods plus the crossing's path delay, which holds in ``func``.
+once a ``ring_clk`` cycle, and the 24 cycles that the core waits after a core
+reset must cover four ``ring_clk`` periods. The ``ring_clk`` period must
+therefore exceed four ``clk`` periods plus the crossing's path delay and must
+not exceed 5.0 ns. Both bounds hold in ``func``.
 
 The core's configuration copy has no reset. A core reset clears a valid flag,
 which is set when the copy is next loaded, and no reference starts while it is
