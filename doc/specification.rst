@@ -102,7 +102,8 @@ flight anywhere on the ring is dropped and must be issued again.
 
 The first transfer after a reset can be offered in the first cycle after the
 reset input rises. It is held by its source until the ready output rises,
-which happens within 4 cycles of the domain's clock.
+which happens within 4 cycles of the domain's clock, and for ``fill_ready``
+within 4 cycles of the transfer of its reference's seed.
 
 3 Interfaces
 ============
