@@ -98,7 +98,9 @@ source, the frame-store fetcher, the front end and the encoder are reset with
 it, so every stream restarts at a block boundary and every reference in flight
 is dropped. ``ring_rst_n`` is the reset of the whole register ring of the chip,
 asserted to the ring controller and to every node together, so a packet in
-flight anywhere on the ring is dropped and must be issued again.
+flight anywhere on the ring is dropped and must be issued again. At power-up
+both resets are asserted before either is released, and either may be
+released first.
 
 The first transfer after a reset can be offered in the first cycle after the
 reset input rises. It is held by its source until the ready output rises,
