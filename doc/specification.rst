@@ -398,18 +398,16 @@ sum accumulates the sum of the two row sums of its column.
 The costs of one ``dy`` are complete at edge 7 of pair 7. Best select copies
 them on the next edge and scores them within the 8 cycles before the next
 ``dy`` completes, one candidate column a cycle at ``COLUMNS = 8`` and two
-where ``COLUMNS`` exceeds 8. The result of a
-reference enters the result buffer a fixed number of cycles after its last
-read; that number is given in the RTL's top module as ``RESULT_LATENCY`` and
-in section 6.5.
+where ``COLUMNS`` exceeds 8. The result of a reference enters the result
+buffer a fixed number of cycles after its last read (section 6.5).
 
 6.5 Result latency
 ------------------
 
 The result of a reference is offered on ``res_data`` no later than 24 cycles
 after the edge that registers the reference's last read address, provided that
-``res_ready`` has been high. The built design (``COLUMNS = 10``) offers it
-after 18 cycles.
+``res_ready`` has been high. The design offers it after 19 cycles at
+``COLUMNS = 7``, 20 at 8, and 18 at 9 and at 10, the built value.
 
 6.6 SRAM accesses
 -----------------
