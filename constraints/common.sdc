@@ -47,8 +47,13 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM has a typical view only, so its delays take twice the margin.
+# Its setup and hold checks take the same 10% in both directions, since a
+# check derate does not follow from the delay derate and the early factor is
+# the one that a hold check reads.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # ----------------------------------------------------------------------------
 # Interfaces
