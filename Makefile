@@ -35,7 +35,10 @@ include eco/metal.mk
 include eco/metal_layout.mk
 include eco/metal_checks.mk
 
-# Release 1.4 compact derivative
+# Release 1.6 status fix and its layout
+include status/status.mk
+
+# Compact derivative
 include compact/compact.mk
 
 # Release 1.5 speed grade
