@@ -23,7 +23,9 @@ set_wire_rc -clock -layer M5
 # Every port that switches meets a buffer or an inverter first: an input drives
 # nothing else, and an output is driven by nothing else. Ports held by case
 # analysis and the clock ports, which the tree buffers, are left out. The new
-# buffers are kept from the repairs, which would otherwise take some out.
+# buffers, and the buffers that placement left at ports, are kept from the
+# repairs, which would otherwise take some out: the setup repair once merged
+# a placement buffer at cur_ready into the AND gate before it.
 set port_buffer BUFx4_ASAP7_75t_L
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -32,13 +34,21 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk ring_clk scan_en scan_mode}} continue
     set direction [$bterm getIoType]
     set bare 0
+    set kept {}
     foreach iterm [$net getITerms] {
         set driving [$iterm isOutputSignal]
         if {($direction eq "INPUT" && !$driving) || ($direction eq "OUTPUT" && $driving)} {
-            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+            if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend kept [$iterm getInst]
+            } else {
+                set bare 1
+            }
         }
     }
-    if {!$bare} continue
+    if {!$bare} {
+        foreach inst $kept { $inst setDoNotTouch 1 }
+        continue
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -390,7 +400,6 @@ puts "cts: scan order: $links links moved, chain steps between leaf nets $joins_
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-reset_arrivals
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -543,10 +552,8 @@ set port_pins [lsort -unique [lmap cell $port_registers {
 puts "cts: [llength $port_pins] port registers"
 
 # The trunk then takes the delay that brings the port registers to their
-# nominal arrival at SS. Trunk padding delays every sink alike. The routed
-# and extracted tree has come out about 12 ps faster than this estimate, so
-# the estimate aims that much higher.
-set port_nominal [expr {300.0 + 12.0}]
+# nominal arrival at SS. Trunk padding delays every sink alike.
+set port_nominal [expr {300.0 + $port_aim_offset}]
 set trunk_step 15.0
 set arrival [mean [lmap pin $port_pins { clock_arrival $pin slow }]]
 for {set round 1} {$round <= 8} {incr round} {
@@ -594,7 +601,6 @@ foreach name $pads { set_dont_touch $name }
 
 # Port budgets now count from the tree's mean arrival.
 read_constraints
-reset_arrivals
 set_routing_layers -signal $signal_layers -clock $tree_layers
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -35,19 +35,7 @@ proc load_backend_stage {odb} {
     load_corner_libraries
     read_db $odb
     read_constraints
-    reset_arrivals
     set_routing_layers -signal $::signal_layers -clock $::tree_layers
-}
-
-# Once the tree stands, the SDC gives the reset inputs an arrival at the
-# mean clock latency, about 300 ps, which the set_max_delay from the resets
-# to the ready and valid outputs then counts despite -ignore_clock_latency.
-# Those bounds are meant for the raw delay from the port, so the resets take
-# their arrival at the clock's ideal edge here.
-proc reset_arrivals {} {
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
-    set_input_delay -clock clk      0 [get_ports rst_n]
-    set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 }
 
 # Slew and load repair. The scan enable and mode nets are constant under case

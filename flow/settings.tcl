@@ -167,6 +167,10 @@ set branch_in_centre 0
 # The buffer of each SRAM clock pin stands beside the pin (0), or on the
 # middle of the nearest strap pair outside the macros at the pin's height (1)
 set sram_buffer_at_pair 0
+# The trunk is padded until the port registers' mean arrival at SS, by the
+# placement estimate, stands this far above the nominal 300 ps, since the
+# routed and extracted tree has come out faster than the estimate
+set port_aim_offset 12.0
 
 # The revision register's tie pairs are taken out at the floorplan and put
 # back by the spare stage on the routed layout (1), or placed with the rest (0)
