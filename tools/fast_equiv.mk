@@ -1,13 +1,13 @@
 # ============================================================================
 # fast_equiv.mk
-# The grade's RTL proved against release 1.3's by eqcheck
+# The grade's RTL proved against release 1.6's by eqcheck
 # ============================================================================
 
 # make fast-equiv-rtl [FAST_EQUIV_GOLDEN_DIR=dir] [FAST_EQUIV_CANDIDATE_DIR=dir]
 #                     [FAST_EQUIV_REGISTERS=file] [FAST_EQUIV_RUN=dir]
 # A unit takes FAST_EQUIV_TOP, the files of each side, its clocks and the
 # golden ports that the grade no longer has.
-FAST_EQUIV_GOLDEN_DIR    ?= $(BUILD)/metal/rtl
+FAST_EQUIV_GOLDEN_DIR    ?= $(BUILD)/status/rtl
 FAST_EQUIV_CANDIDATE_DIR ?= $(BUILD)/fast/rtl
 FAST_EQUIV_GOLDEN_FILES  ?= $(FAST_EQUIV_GOLDEN_DIR)/*.v
 FAST_EQUIV_CANDIDATE_FILES ?= $(FAST_EQUIV_CANDIDATE_DIR)/*.v
@@ -28,8 +28,8 @@ FAST_EQUIV_LOWER_FLAGS   := --registers keep --keep-power-up
 # The patched copies are made only where the folders are the defaults
 .PHONY: fast-equiv-sources
 fast-equiv-sources:
-	$(if $(filter $(abspath $(BUILD)/metal/rtl),$(abspath $(FAST_EQUIV_GOLDEN_DIR))), \
-	    $(MAKE) --no-print-directory metal-sources)
+	$(if $(filter $(abspath $(BUILD)/status/rtl),$(abspath $(FAST_EQUIV_GOLDEN_DIR))), \
+	    $(MAKE) --no-print-directory status-sources)
 	$(if $(filter $(abspath $(BUILD)/fast/rtl),$(abspath $(FAST_EQUIV_CANDIDATE_DIR))), \
 	    $(MAKE) --no-print-directory fast-sources)
 
@@ -94,7 +94,7 @@ fast-equiv-rtl: fast-equiv-sources
 # The whole design does not prove, because the row engines take group sums
 # registered a stage earlier and best select forms the frame SAD from the
 # field costs, which no register pairing can follow. The changed units whose
-# registers correspond are proved one by one, each against its release 1.3
+# registers correspond are proved one by one, each against its release 1.6
 # form, and every other module is the same text in both.
 FAST_UNITS_SAME = ime_sync2 ime_reset_sync ime_clock_gate ime_sram_64x256 ime_seed_conv ime_cur_store \
                   ime_search_seq ime_revision ime_ring_node ime_cfg_sync
@@ -103,8 +103,8 @@ FAST_UNITS_SAME = ime_sync2 ime_reset_sync ime_clock_gate ime_sram_64x256 ime_se
 fast-equiv-units: fast-equiv-sources
 	@for unit in $(FAST_UNITS_SAME); do \
 	    cmp -s $(FAST_EQUIV_GOLDEN_DIR)/$$unit.v $(FAST_EQUIV_CANDIDATE_DIR)/$$unit.v \
-	        || { echo "fast-equiv-units: FAIL: $$unit differs from release 1.3"; exit 1; }; \
-	done; echo "fast-equiv-units: $(words $(FAST_UNITS_SAME)) modules the same text as release 1.3"
+	        || { echo "fast-equiv-units: FAIL: $$unit differs from release 1.6"; exit 1; }; \
+	done; echo "fast-equiv-units: $(words $(FAST_UNITS_SAME)) modules the same text as release 1.6"
 	$(MAKE) --no-print-directory fast-equiv-rtl FAST_EQUIV_TOP=ime_mode_decide FAST_EQUIV_CLOCKS="'clk'" \
 	    FAST_EQUIV_GOLDEN_FILES=$(FAST_EQUIV_GOLDEN_DIR)/ime_mode_decide.v \
 	    FAST_EQUIV_CANDIDATE_FILES=$(FAST_EQUIV_CANDIDATE_DIR)/ime_mode_decide.v \
@@ -125,7 +125,7 @@ fast-equiv-units: fast-equiv-sources
 # ----------------------------------------------------------------------------
 
 # The grade's key_less, taken out of best select with its result registered,
-# against release 1.3's operator. The bad run takes four faulty copies of the
+# against release 1.6's operator. The bad run takes four faulty copies of the
 # function, which are the edits of the five mutants that the locked
 # testbench lets through, and passes only if each proof ends not equivalent.
 FAST_KEY_SOURCE = $(EQUIV_ROOT)/equiv/fast_key_source

@@ -46,15 +46,25 @@ metal-xcheck: metal-sources
 	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(METAL_RTL)" BENCH_FILES=$(METAL_BENCH) \
 	    POPPY_DIR=$(METAL_DIR)/poppy
 
-# And for the compact derivative of release 1.4, which takes the release 1.3
-# netlist. COMPACT_XCHECK_RTL may name a faulty copy (make compact-checks-bad).
-COMPACT_XCHECK_RTL ?= $(METAL_RTL)
+# And for the compact derivative, which takes the release 1.6 netlist.
+# COMPACT_XCHECK_RTL may name a faulty copy (make compact-checks-bad).
+COMPACT_XCHECK_RTL ?= $(STATUS_RTL)
 COMPACT_XCHECK_DIR ?= $(COMPACT_DIR)/poppy
 
 .PHONY: compact-xcheck
-compact-xcheck: metal-sources
-	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(COMPACT_XCHECK_RTL)" BENCH_FILES=$(METAL_BENCH) \
+compact-xcheck: status-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(COMPACT_XCHECK_RTL)" BENCH_FILES=$(STATUS_BENCH) \
 	    POPPY_DIR=$(COMPACT_XCHECK_DIR)
+
+# And for the release 1.6 layout. STATUS_XCHECK_RTL may name a faulty copy
+# (make status-checks-bad).
+STATUS_XCHECK_RTL ?= $(STATUS_RTL)
+STATUS_XCHECK_DIR ?= $(STATUS_DIR)/checks/xcheck
+
+.PHONY: status-xcheck
+status-xcheck: status-sources
+	$(MAKE) --no-print-directory xcheck POPPY_RTL="$(STATUS_XCHECK_RTL)" BENCH_FILES=$(STATUS_BENCH) \
+	    POPPY_DIR=$(STATUS_XCHECK_DIR)
 
 # And for the 1.2 GHz grade, on its patched copies (fast/fast.mk).
 # FAST_XCHECK_RTL may name a faulty copy (make fast-checks-bad).
