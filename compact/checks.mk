@@ -100,10 +100,10 @@ compact-route-overflow:
 # port net, a route log without its overflow line, one with the figure
 # unreadable, no route log at all and a power feed file with one point
 # moved. Each must fail for this target to pass.
-COMPACT_BAD_RTL = $(patsubst $(METAL_RTL_DIR)/%,$(COMPACT_BAD_DIR)/rtl/%,$(METAL_RTL))
+COMPACT_BAD_RTL = $(patsubst $(STATUS_RTL_DIR)/%,$(COMPACT_BAD_DIR)/rtl/%,$(STATUS_RTL))
 
 .PHONY: compact-checks-bad
-compact-checks-bad: metal-sources
+compact-checks-bad: status-sources
 	@rm -rf $(COMPACT_BAD_DIR) && mkdir -p $(COMPACT_BAD_DIR)
 	sed '/^COMPONENTS/,/^END COMPONENTS/ s/^\(    - u_cur_store\.g_block\\\[0\\\]\.u_sram\.u_ram .*\) FN ;/\1 N ;/' \
 	    $(COMPACT_FINAL_DEF) > $(COMPACT_BAD_DIR)/macro_flipped.def
@@ -123,7 +123,7 @@ compact-checks-bad: metal-sources
 	    --model tb/models/fakeram7_64x256.v --work $(COMPACT_BAD_DIR)/scan --threads $(THREADS) --cut 3:100 \
 	    > $(COMPACT_BAD_DIR)/scan.log 2>&1
 	@grep -h '^scan sim: FAIL' $(COMPACT_BAD_DIR)/scan.log
-	cp -r $(METAL_RTL_DIR) $(COMPACT_BAD_DIR)/rtl
+	cp -r $(STATUS_RTL_DIR) $(COMPACT_BAD_DIR)/rtl
 	sed -i "s/res_valid   <= 1'b0;/res_valid   <= 1'bx;/" $(COMPACT_BAD_DIR)/rtl/ime_mode_decide.v
 	@grep -q "res_valid   <= 1'bx;" $(COMPACT_BAD_DIR)/rtl/ime_mode_decide.v
 	! $(MAKE) --no-print-directory compact-xcheck COMPACT_XCHECK_RTL="$(COMPACT_BAD_RTL)" \

@@ -7,7 +7,7 @@ COMPACT_DIR        ?= $(BUILD)/compact
 COMPACT_VARIANT    := compact/settings.tcl
 COMPACT_FLOW       := $(COMPACT_DIR)/flow
 COMPACT_BACKEND    := $(COMPACT_DIR)/backend
-COMPACT_NETLIST    := $(METAL_NETLIST)
+COMPACT_NETLIST    := $(STATUS_NETLIST)
 
 # The flow and backend stages of release 1.0, run on the derivative's folders
 # with its settings

@@ -34,3 +34,8 @@ set branch_in_centre 1
 # Run C8 left a short at the pin face of the east inner column after the
 # detailed route, which stops the route stage's extraction
 set route_mend_markers 1
+
+# The release 1.6 netlist left one M1 corner spacing marker beside the east
+# inner column's pin face through the three rounds of the route stage's
+# reroute, each moving the cells around it
+set eco_rounds       6

@@ -7,7 +7,7 @@ COMPACT_LAYOUT        ?= $(COMPACT_DIR)/layout
 COMPACT_START         ?= $(COMPACT_BACKEND)/8_final.odb
 COMPACT_START_DEF     ?= $(COMPACT_FLOW)/routed.def
 COMPACT_TIES          ?= $(COMPACT_FLOW)/reports/revision_ties.txt
-COMPACT_REVISION      := 0x13
+COMPACT_REVISION      := 0x16
 COMPACT_PATCH         := $(COMPACT_LAYOUT)/patch.tcl
 COMPACT_SITES         := $(COMPACT_LAYOUT)/sites.tcl
 COMPACT_FINAL_DEF     ?= $(COMPACT_LAYOUT)/final.def
@@ -20,8 +20,12 @@ COMPACT_COMMON         = $(ECO_COMMON) $(COMPACT_VARIANT)
 # group, pins 45 nm clear of other nets' M1 to M3 wires), and a group inside
 # every M6 band of each channel. Where a group stands clear of M1 and M2
 # alone, clock nets' M3 wires keep clear of it too, since the held nets
-# routed again off its pins are never clock nets.
-COMPACT_SITE_ARGS     := --skip-blocked --channel-bands --channel-counts --clock-m3-clear
+# routed again off its pins are never clock nets. On the release 1.6
+# netlist a spare buffer abutted an inverter whose input pin lay inside the
+# blocked area of the buffer's pin, and the router could not reach it
+# without a spacing fault, so spare pins keep 90 nm from other cells' pins.
+COMPACT_SITE_ARGS     := --skip-blocked --channel-bands --channel-counts --clock-m3-clear \
+                         --cell-pin-clearance 90
 COMPACT_CLEARANCE     := 45
 
 COMPACT_STAGE_ENV      = ECO_BUILD=$(abspath $(COMPACT_LAYOUT)) ECO_START=$(abspath $(COMPACT_START)) \

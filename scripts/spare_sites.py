@@ -584,6 +584,9 @@ def main():
                         help='pass over flop sites inside a keep-out or band without counting them as tries')
     parser.add_argument('--channel-radii', default='6,12,18',
                         help='search radii of a channel group, um, tried in turn on each choice of layers')
+    parser.add_argument('--cell-pin-clearance', type=int, default=0,
+                        help='keep every spare pin this far, in nm, from the signal pins of placed cells on M1 and '
+                             'M2, so that the router can reach those pins beside the blocked spare pins (0: off)')
     parser.add_argument('--clock-m3-clear', action='store_true',
                         help='keep a group placed clear of M1 and M2 alone clear of clock nets on M3 too, '
                              'since no clock net may be routed again')
@@ -597,6 +600,16 @@ def main():
     dbu = layout['dbu']
     sites = Sites(layout, masters)
     shapes = layout['shapes']
+    if args.cell_pin_clearance:
+        grow = int(round(args.cell_pin_clearance * dbu / 1000)) - PIN_CLEARANCE
+        for component in layout['components'].values():
+            if is_physical(component['master']) or component['master'] not in masters \
+                    or component['master'].startswith('fakeram'):
+                continue
+            master = masters[component['master']]
+            for box in pin_boxes(master, component['x'], component['y'], component['orient'], dbu, sites.height):
+                add_shape(shapes, 'M1', (box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow),
+                          component['name'])
     lower_layers = ('M1', 'M2')
     if args.clock_m3_clear:
         for entries in shapes.values():
