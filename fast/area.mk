@@ -1,12 +1,12 @@
 # ============================================================================
 # area.mk
-# Counted area of the grade against release 1.3
+# Counted area of the grade against release 1.6
 # ============================================================================
 
 # The outline rule counts every flop at its scan twin's area, the macros and
-# the taps. Release 1.3's core and its taps stay with the grade.
+# the taps. Release 1.6's core and its taps stay with the grade.
 FAST_AREA_NETLIST    ?= $(BUILD)/fast/synth/nowra_ime.synth.v
-FAST_AREA_REFERENCE  ?= $(BUILD)/metal/synth/nowra_ime.synth.v
+FAST_AREA_REFERENCE  ?= $(STATUS_NETLIST)
 FAST_AREA_CORE       := 314.280 209.520
 FAST_AREA_TAPS       := 6416
 FAST_AREA_LIMIT_PCT  := 52.05
@@ -30,7 +30,7 @@ FAST_AREA_BAD_CASES    = larger:larger:reference:more_than_the_reference \
 fast-area-check: $(FAST_AREA_NETLIST) $(FAST_AREA_REFERENCE)
 	$(FAST_AREA_CHECK) --reference $(FAST_AREA_REFERENCE) $(FAST_AREA_NETLIST)
 
-# The release 1.3 netlist is above the limit by itself, so the larger copy
+# The release 1.6 netlist is above the limit by itself, so the larger copy
 # is also taken as the bound of that netlist, which then fails on the limit
 # alone.
 fast-area-check-bad: $(FAST_AREA_REFERENCE)

@@ -165,9 +165,9 @@ fast-handoff-check:
 # ----------------------------------------------------------------------------
 
 # The grade drops into release 1.3's place on the chip, so its abstract must
-# carry release 1.3's outline, pins and supply pins
+# carry the outline, pins and supply pins of the release 1.6 layout there
 FAST_LEF            := $(FAST_HANDOFF)/nowra_ime.lef
-FAST_LEF_REFERENCE  ?= $(METAL_DIR)/handoff/nowra_ime.lef
+FAST_LEF_REFERENCE  ?= $(STATUS_DIR)/handoff/nowra_ime.lef
 FAST_LEF_BAD         = $(FAST_CHECK_DIR)/lef_bad
 # The extra M9 straps of the channels lie under release 1.3's bumps and add
 # pieces to the supply pins there, under the 16 um pads

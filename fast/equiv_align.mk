@@ -1,11 +1,11 @@
 # ============================================================================
 # equiv_align.mk
-# Aligners and row engines proved against release 1.3
+# Aligners and row engines proved against release 1.6
 # ============================================================================
 
 # make fast-equiv-align [FAST_ALIGN_RUN=dir]
 # make fast-equiv-align-bad [FAST_ALIGN_RUN=dir]
-FAST_ALIGN_GOLDEN_DIR    ?= $(BUILD)/metal/rtl
+FAST_ALIGN_GOLDEN_DIR    ?= $(BUILD)/status/rtl
 FAST_ALIGN_CANDIDATE_DIR ?= $(BUILD)/fast/rtl
 FAST_ALIGN_RUN           ?= $(BUILD)/equiv/fast_align
 FAST_ALIGN_PROOF         := fast/equiv/seq_align
@@ -42,7 +42,7 @@ endef
 # Each sby task runs at most two solvers, so the lemma and the induction
 # run one after the other.
 .PHONY: fast-equiv-align
-fast-equiv-align: fast-sources metal-sources
+fast-equiv-align: fast-sources status-sources
 	@command -v cvc5 > /dev/null || { echo 'fast-equiv-align: FAIL: the lemma needs cvc5 (apt-get install cvc5)'; exit 1; }
 	$(call fast_align_folder,$(FAST_ALIGN_RUN),)
 	cd $(FAST_ALIGN_RUN) && /usr/bin/time -f 'lemma wall %e s' sby -f lemma.sby > lemma.out 2>&1; \
@@ -60,7 +60,7 @@ FAST_ALIGN_FAULTS := constant group
 fast-equiv-align-bad: $(addprefix fast-equiv-align-bad-,$(FAST_ALIGN_FAULTS))
 	@echo 'fast-equiv-align-bad: PASS, every faulty copy refused'
 
-$(addprefix fast-equiv-align-bad-,$(FAST_ALIGN_FAULTS)): fast-equiv-align-bad-%: fast-sources metal-sources
+$(addprefix fast-equiv-align-bad-,$(FAST_ALIGN_FAULTS)): fast-equiv-align-bad-%: fast-sources status-sources
 	$(call fast_align_folder,$(FAST_ALIGN_RUN)_bad_$*,$(FAST_ALIGN_BAD_$*))
 	cat fast/equiv/align_engines_grade.v $(addprefix $(FAST_ALIGN_CANDIDATE_DIR)/,$(FAST_ALIGN_MODULES)) \
 	    | $(call FAST_ALIGN_RENAME,grade) | cmp -s - $(FAST_ALIGN_RUN)_bad_$*/grade.v \

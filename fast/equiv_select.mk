@@ -5,7 +5,7 @@
 
 # make fast-equiv-select [FAST_SELECT_DIR=dir]
 # make fast-equiv-select-bad [FAST_SELECT_DIR=dir]
-# Release 1.3's ten accumulators and best select against the grade's, by
+# Release 1.6's ten accumulators and best select against the grade's, by
 # induction in the formal tools, where the equivalence tool finds no relation
 # between the registers. The search sequencer is checked for the start
 # condition that the induction assumes.
@@ -14,7 +14,7 @@ FAST_SELECT_JOBS      ?= 2
 FAST_SELECT_SETUP     := fast/equiv/seq_select
 FAST_SELECT_MODELS    := $(addprefix $(FAST_SELECT_SETUP)/,clock_gate_model.v miter.sv miter_clock.v start_check.sv)
 FAST_SELECT_UNITS     := ime_cost_acc.v ime_best_select.v ime_clock_gate.v
-FAST_SELECT_GOLDEN    ?= fast/equiv/select_release13.v $(addprefix $(METAL_RTL_DIR)/,$(FAST_SELECT_UNITS))
+FAST_SELECT_GOLDEN    ?= fast/equiv/select_release13.v $(addprefix $(STATUS_RTL_DIR)/,$(FAST_SELECT_UNITS))
 FAST_SELECT_GRADE     ?= fast/equiv/select_grade.v $(addprefix $(FAST_RTL_DIR)/,$(FAST_SELECT_UNITS))
 FAST_SELECT_SEQUENCER ?= $(FAST_RTL_DIR)/ime_search_seq.v
 FAST_SELECT_JOB       ?= select
@@ -51,7 +51,7 @@ fast-equiv-select-run:
 # ----------------------------------------------------------------------------
 
 .PHONY: fast-equiv-select
-fast-equiv-select: metal-sources fast-sources
+fast-equiv-select: status-sources fast-sources
 	$(FAST_SELECT_MAKE) fast-equiv-select-run FAST_SELECT_TASK=prove FAST_SELECT_GRADE="$(FAST_SELECT_GRADE)"
 	@grep -q 'DONE (PASS' $(FAST_SELECT_DIR)/prove/sby.log
 	$(FAST_SELECT_MAKE) fast-equiv-select-run FAST_SELECT_TASK=reach FAST_SELECT_GRADE="$(FAST_SELECT_GRADE)"
@@ -82,7 +82,7 @@ FAST_SELECT_SED_tie_break = s/less\[i\] = less\[i + span\] | (same\[i + span\] \
 FAST_SELECT_SED_start     = s/^\(                pair               <= \)3'd0;/\13'd1;/
 
 .PHONY: fast-equiv-select-bad
-fast-equiv-select-bad: metal-sources fast-sources
+fast-equiv-select-bad: status-sources fast-sources
 	rm -rf $(FAST_SELECT_BAD_DIR)
 	@for fault in $(FAST_SELECT_FAULTS) start; do mkdir -p $(FAST_SELECT_BAD_DIR)/$$fault; done
 	sed "$(FAST_SELECT_SED_frame_bit)" $(FAST_RTL_DIR)/ime_best_select.v > $(FAST_SELECT_BAD_DIR)/frame_bit/ime_best_select.v

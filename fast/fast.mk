@@ -6,7 +6,7 @@
 FAST_DIR          ?= $(BUILD)/fast
 FAST_RTL_DIR      := $(FAST_DIR)/rtl
 FAST_TB_DIR       := $(FAST_DIR)/tb
-FAST_PATCHES      := $(METAL_PATCHES) eco/fast_rtl.patch
+FAST_PATCHES      := $(STATUS_PATCHES) eco/fast_rtl.patch
 FAST_DESIGN       := fast/design.json
 FAST_CONFIG       := signoff/nowra_ime_fast.toml
 FAST_SDC          := fast/constraints/func.sdc
@@ -19,8 +19,8 @@ FAST_NETLIST      := $(FAST_SYNTH_DIR)/nowra_ime.synth.v
 # Patched copies
 # ----------------------------------------------------------------------------
 
-# The release 1.3 copies with the grade's patch on top. The bench is release
-# 1.3's and no patch of the grade touches it.
+# The release 1.6 copies with the grade's patch on top. The bench is release
+# 1.6's and no patch of the grade touches it.
 FAST_SOURCE_HASH = $(shell cat rtl/*.v tb/nowra_ime_tb.sv $(FAST_PATCHES) | sha256sum | cut -c1-64)
 
 .PHONY: fast-sources fast-sources-stamp
