@@ -95,18 +95,21 @@ ci-fast:
 # and the 1.2 GHz grade) to GDS with their hand-off views, the project's own
 # checks on each and the sign-off command on each configuration, reporting
 # every failure. The sign-off runs go one after the other, for memory.
+# SIGNOFF_OPTIONS passes options to each run, such as --record.
+SIGNOFF_OPTIONS ?=
+
 signoff: status-spares-layout status-handoff compact-spares-layout compact-handoff fast-spares-layout fast-handoff
 	@failed=""; \
 	$(MAKE) --no-print-directory status-bench-old || failed="$$failed status-bench-old"; \
 	$(MAKE) --no-print-directory -k status-own-checks || failed="$$failed status-own-checks"; \
 	$(MAKE) --no-print-directory status-spares-check || failed="$$failed status-spares-check"; \
 	$(MAKE) --no-print-directory status-handoff-check || failed="$$failed status-handoff-check"; \
-	signoff run $(STATUS_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_status \
+	signoff run $(STATUS_CONFIG) $(SIGNOFF_OPTIONS) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_status \
 	    || failed="$$failed signoff-status"; \
 	$(MAKE) --no-print-directory -k compact-own-checks || failed="$$failed compact-own-checks"; \
 	$(MAKE) --no-print-directory compact-spares-check || failed="$$failed compact-spares-check"; \
 	$(MAKE) --no-print-directory compact-handoff-check || failed="$$failed compact-handoff-check"; \
-	signoff run signoff/nowra_ime_compact.toml -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_compact \
+	signoff run signoff/nowra_ime_compact.toml $(SIGNOFF_OPTIONS) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_compact \
 	    || failed="$$failed signoff-compact"; \
 	$(MAKE) --no-print-directory fast-area-check || failed="$$failed fast-area-check"; \
 	$(MAKE) --no-print-directory fast-equiv-units || failed="$$failed fast-equiv-units"; \
@@ -116,7 +119,7 @@ signoff: status-spares-layout status-handoff compact-spares-layout compact-hando
 	$(MAKE) --no-print-directory fast-spares-check || failed="$$failed fast-spares-check"; \
 	$(MAKE) --no-print-directory fast-handoff-check || failed="$$failed fast-handoff-check"; \
 	$(MAKE) --no-print-directory fast-lef-check || failed="$$failed fast-lef-check"; \
-	signoff run $(FAST_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_fast \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) -j $(THREADS) --out $(BUILD)/signoff/nowra_ime_fast \
 	    || failed="$$failed signoff-fast"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"

@@ -14,7 +14,8 @@ STATUS_VARS         = FLOW_DIR=$(STATUS_FLOW) FLOW_NETLIST=$(STATUS_NETLIST) FLO
                       FLOW_SDC=$(STATUS_SDC) \
                       BACKEND_DIR=$(STATUS_BACKEND) BACKEND_PLACED=$(STATUS_FLOW)/6_place.odb \
                       BACKEND_ROUTE_START=$(STATUS_BACKEND)/5_1_ports.odb \
-                      FINAL_DEF=$(STATUS_FLOW)/routed.def FINAL_GDS=$(STATUS_FLOW)/routed.gds
+                      FINAL_DEF=$(STATUS_FLOW)/routed.def FINAL_GDS=$(STATUS_FLOW)/routed.gds \
+                      BACKEND_ECO_MARKERS=status/signoff_markers.txt
 STATUS_MAKE         = $(MAKE) --no-print-directory $(STATUS_VARS)
 
 .PHONY: status-floorplan status-place status-flow-ci status-cts status-ports status-groute status-route status-routed
