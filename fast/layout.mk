@@ -13,7 +13,8 @@ FAST_VARS           = FLOW_DIR=$(FAST_FLOW) FLOW_NETLIST=$(FAST_NETLIST) FLOW_VA
                       FLOW_SDC=$(FAST_SDC) \
                       BACKEND_DIR=$(FAST_BACKEND) BACKEND_PLACED=$(FAST_FLOW)/6_place.odb \
                       BACKEND_ROUTE_START=$(FAST_BACKEND)/5_1_ports.odb \
-                      FINAL_DEF=$(FAST_FLOW)/routed.def FINAL_GDS=$(FAST_FLOW)/routed.gds
+                      FINAL_DEF=$(FAST_FLOW)/routed.def FINAL_GDS=$(FAST_FLOW)/routed.gds \
+                      BACKEND_ECO_MARKERS=fast/signoff_markers.txt
 FAST_MAKE           = $(MAKE) --no-print-directory $(FAST_VARS)
 
 .PHONY: fast-floorplan fast-place fast-flow-ci fast-cts fast-ports fast-groute fast-route fast-routed
