@@ -112,16 +112,23 @@ def main():
             match = REVISION_CELL.match(name)
             if match:
                 pairs[(int(match.group(2)), match.group(1))] = name
+        # Bit 0 reads whichever cell of its pair drives a net with loads
         high, low = pairs[(0, 'hi')], pairs[(0, 'lo')]
-        read_net, idle_net = net_of[(high, 'H')], net_of.get((low, 'L'))
+        high_net, low_net = net_of.get((high, 'H')), net_of.get((low, 'L'))
+        if high_net and len(nets[high_net]) > 1:
+            read, read_pin, unused, unused_pin, read_net, idle_net = high, 'H', low, 'L', high_net, low_net
+        elif low_net and len(nets[low_net]) > 1:
+            read, read_pin, unused, unused_pin, read_net, idle_net = low, 'L', high, 'H', low_net, high_net
+        else:
+            raise LayoutError('no cell of revision pair 0 drives the read path')
         design = Faulty(args.def_file)
-        design.remove_pin(read_net, high, 'H')
-        design.add_pin(read_net, low, 'L')
+        design.remove_pin(read_net, read, read_pin)
+        design.add_pin(read_net, unused, unused_pin)
         if idle_net:
-            design.remove_pin(idle_net, low, 'L')
-            design.add_pin(idle_net, high, 'H')
-        design.write(out / 'revision_0x12.def')
-        print(f'spares faults: revision_0x12.def reads bit 0 from {low}')
+            design.remove_pin(idle_net, unused, unused_pin)
+            design.add_pin(idle_net, read, read_pin)
+        design.write(out / 'revision_bit0.def')
+        print(f'spares faults: revision_bit0.def reads bit 0 from {unused}')
 
         design = Faulty(args.def_file)
         design.move_cell(low, APART_DBU)
@@ -138,11 +145,12 @@ def main():
         design.write(out / 'wire_over_spare.def')
         print(f'spares faults: wire_over_spare.def puts an M2 wire of {victim} over {cells["xor2"]}/A')
 
-        x, y = pin_centre(components, geometry, low, 'L', scale)
+        x, y = pin_centre(components, geometry, unused, unused_pin, scale)
         design = Faulty(args.def_file)
         design.add_wire(read_net, f'M2 ( {x - STUB_DBU} {y} ) ( {x + STUB_DBU} * )')
         design.write(out / 'wire_over_unused.def')
-        print(f'spares faults: wire_over_unused.def puts an M2 wire of {read_net} over the unused {low}/L')
+        print(f'spares faults: wire_over_unused.def puts an M2 wire of {read_net} over the unused '
+              f'{unused}/{unused_pin}')
 
         # Cells and wires of the routed layout
         logic = next(name for name, cell in sorted(components.items())
