@@ -1,16 +1,16 @@
 # ============================================================================
 # nowra_ime_compact.toml
-# Sign-off of release 1.4, the compact derivative
+# Sign-off of the compact derivative
 # ============================================================================
 
 include  = ["signoff/nowra_ime.limits.toml", "signoff/nowra_ime_compact_power.toml"]
 name     = "nowra_ime-compact"
-design   = "eco/metal_design.json"
+design   = "status/design.json"
 patience = 3
 
-# The release 1.3 netlist, laid out afresh on the compact outline
+# The release 1.6 netlist, laid out afresh on the compact outline
 [files]
-synth = "build/metal/synth/nowra_ime.synth.v"
+synth = "build/status/synth/nowra_ime.synth.v"
 def   = "build/compact/layout/final.def"
 gds   = "build/compact/layout/final.gds"
 
