@@ -18,16 +18,28 @@ the specification, and the ports, words and order rules by the document
 "Nowra-IME Interface". Signals inside the block use M1 to M7 and the supply
 grid uses M8 and M9 (the specification, section 11).
 
-Release 1.1 adds a bias against field mode in ``CONTROL`` bits 7 to 1. It is
-made as an ECO on the routed layout of release 1.0 and keeps its ports, pin
-shapes and order and its outline (the specification, section 14). Release 1.2
-adds the read-only ``REVISION`` register at address 3 and spare cells, as an
-ECO on the routed layout of release 1.1 in the same way. Release 1.3 raises
-the default weight from 4 to 16 and reads 0x13 in ``REVISION``. It is made
-with the spares of release 1.2 in M1 to M4 and V1 to V3 alone, so its base
-layers and every layer from V4 up are those of release 1.2. Release 1.4 keeps
-that layout and adds ``nowra_ime-compact``, a smaller layout of the same
-function, 295.002 by 197.370 um (section 11).
+The block is delivered as the three layouts of release 1.6, each laid out
+afresh from its netlist: ``nowra_ime-status`` on release 1.3's outline at
+943 ps, the compact derivative ``nowra_ime-compact`` (section 11) and the
+1.2 GHz grade ``nowra_ime-fast`` (section 12). ``nowra_ime-status`` takes
+release 1.3's place on the chip with the same outline, pins and bumps, but
+every mask is new. These notes describe it unless a section names another
+layout. For the chip, release 1.6 differs from release 1.3 in the items below
+(the specification, section 14.8).
+
+* ``STATUS`` reads 0 after a ring reset until the status handshake completes
+  (section 5).
+* ``REVISION`` reads 0x16 (section 6).
+* The SRAM's setup and hold are timed at 55 ps, the library's 50 ps with the
+  SRAM derate, in every mode and corner (section 10).
+
+Release 1.1 adds a bias against field mode in ``CONTROL`` bits 7 to 1, release
+1.2 the read-only ``REVISION`` register at address 3 and spare cells, and
+release 1.3 raises the default weight from 4 to 16. Each of them is an ECO on
+the routed layout of the release before it, release 1.3 in metal alone.
+Releases 1.4 and 1.5 add the compact derivative and the grade, both with
+release 1.3's function. The layouts of releases 1.0 to 1.5 are no longer
+built.
 
 Every instance sits between the stages listed below.
 
@@ -45,13 +57,12 @@ Next node or ring controller        ``ring_out_``                   south   ``ri
 2 Hand-off Views
 ================
 
-The views are those of release 1.3. ``make handoff`` builds them from the
-final layout of release 1.3 into ``build/metal/handoff/``, and they are never
-committed (``make handoff-views`` writes those of any layout, such as release
-1.0's or 1.1's, and ``make spares-handoff`` those of release 1.2 into
-``build/spares/handoff/``). They are listed below. The figures in these notes
-are those of run W5, the whole sign-off of release 1.3 from a clean checkout,
-unless a section names another run.
+The views are those of ``nowra_ime-status``. ``make status-handoff`` builds
+them from its final layout into ``build/status/handoff/``, and they are never
+committed. Those of the derivative and the grade are given in sections 11.4
+and 12.2. The views are listed below. The figures in these notes are those of
+run X6, the whole sign-off of release 1.6 (``make signoff``) from a clean
+checkout, unless a section names another run.
 
 =========================  ==================================================================
 File                       Content
@@ -91,11 +102,11 @@ The views are read as follows.
 * ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 * The SDC of each mode holds the block's clocks, case analysis, exceptions
   and port budgets, resolved to plain commands. Each budget counts from the
-  register nearest the mean arrival at SS and FF together (in run G6 a
-  register of ``u_seed_conv`` on ``clk`` and one of ``u_ring_node`` on
-  ``ring_clk``). Names are those of the block, so the chip prefixes the
-  instance path. The port driver and load of the block's own
-  sign-off are left out, because the chip's neighbours take their place.
+  register nearest the mean arrival at SS and FF together, which the SDC
+  names as the reference pin of the port's delays. Names are those of the
+  block, so the chip prefixes the instance path. The port driver and load of
+  the block's own sign-off are left out, because the chip's neighbours take
+  their place.
 
 3 Pins
 ======
@@ -130,23 +141,22 @@ the registers that launch or capture the ``seed_``, ``fill_``, ``cur_`` and
 same time, and the fetcher, the encoder, the seed source and the front end
 must build their own trees to the same nominal at their port registers, so
 that a hand-off between the stages carries no skew budget. The nominal and
-the figures of the routed block of release 1.3 (run W5, from its clock
-report) are given below. Arrivals are in ps from the ``clk`` pin, midway
-between early and late.
+the figures of the routed block (run X6, from its clock report) are given
+below. Arrivals are in ps from the ``clk`` pin, midway between early and late.
 
 ==========================================  ===========  ===========  ================  ================
-Quantity                                    Nominal, SS  Nominal, FF  Run W5, SS        Run W5, FF
+Quantity                                    Nominal, SS  Nominal, FF  Run X6, SS        Run X6, FF
 ==========================================  ===========  ===========  ================  ================
-Arrival at the port registers               300 +- 25    190 +- 25    290.5 to 311.1    183.2 to 197.4
-Mean arrival at the port registers                                    301.3             188.0
-Insertion to the flop clock pins            at most 350  at most 350  321.4             197.8
-Insertion to the SRAM clock pins            at most 350  at most 350  284.6             178.5
-Skew over the flop clock pins                                         32.7              29.6
-Skew over the SRAM clock pins                                         33.0              29.5
-Skew over all sinks                         at most 80   at most 80   69.7              48.8
-SRAM clock pins ahead of the flops          at most 45   about 25     40.0              23.7
-Worst clock slew at the flop clock pins                               31.9              18.7
-Worst clock slew at the SRAM clock pins                               27.6              15.7
+Arrival at the port registers               300 +- 25    190 +- 25    286.3 to 319.4    183.9 to 205.7
+Mean arrival at the port registers                                    300.7             194.3
+Insertion to the flop clock pins            at most 350  at most 350  332.0             206.7
+Insertion to the SRAM clock pins            at most 350  at most 350  288.1             186.6
+Skew over the flop clock pins                                         45.6              23.2
+Skew over the SRAM clock pins                                         34.4              25.6
+Skew over all sinks                         at most 80   at most 80   78.3              45.7
+SRAM clock pins ahead of the flops          at most 45   about 25     36.1              21.5
+Worst clock slew at the flop clock pins                               38.4              21.9
+Worst clock slew at the SRAM clock pins                               27.6              15.6
 ==========================================  ===========  ===========  ================  ================
 
 ``clk`` enters at the centre of the south edge. ``ring_clk`` has its own small
@@ -181,8 +191,11 @@ which happens within 4 cycles.
 instances and the controller together. Packets in flight anywhere on the ring
 are dropped, and the controller must send again every request that has not had
 its reply. After release the registers read their defaults, and ``STATUS``
-returns the core's count once the crossing handshake has completed (the
-specification, sections 2.3 and 7.3).
+reads 0 until the status handshake has completed and then the core's count
+(the specification, sections 2.3 and 7.3). The ring takes the first status
+toggle after its reset as seen and does not load the held word, which can
+still hold a count sent before the reset. Earlier releases load that word, so
+in them a read before the handshake completes can return the old count.
 
 The block times each reset as an asynchronous input. Its path into the domain
 is bounded to one period of its clock and its path to the ready and valid
@@ -222,25 +235,26 @@ field mode and returns them on a read, so such software must write bits 7 to
 1 as zero to keep the results of release 1.0.
 
 Software can tell the releases apart by reading register 3 of a node. Release
-1.3 returns ``REVISION`` there as 0x13 (major 1 in bits 7 to 4 and minor 3 in
-bits 3 to 0) and release 1.2 as 0x12, while releases 1.0 and 1.1 return zero.
-Both layouts of release 1.4 return 0x13, because ``REVISION`` numbers the
-function and both carry that of release 1.3.
-A write to register 3 is ignored in every release, and its reply carries the
-same value as a read. A fix made in metal alone also changes ``REVISION``, by
-moving the connection of a bit to the other tie cell of its pair (the
-specification, section 14.3), so software that depends on a fix should
-compare the value rather than test it for zero.
+1.6 returns ``REVISION`` there as 0x16 (major 1 in bits 7 to 4 and minor 6 in
+bits 3 to 0). Releases 1.3 to 1.5 return 0x13 and release 1.2 0x12, while
+releases 1.0 and 1.1 return zero. All three layouts of release 1.6 return
+0x16, because ``REVISION`` numbers the function and all three carry that of
+release 1.6. A write to register 3 is ignored in every release, and its reply
+carries the same value as a read. A fix made in metal alone also changes
+``REVISION``, by moving the connection of a bit to the other tie cell of its
+pair (the specification, section 14.3), so software that depends on a fix
+should compare the value rather than test it for zero.
 
-After a ring reset release 1.3 scores references with a weight of 16 until
-software writes ``WEIGHT``, where releases 1.0 to 1.2 use 4. Software that
-relies on the default must write the weight it wants after every ring reset.
+After a ring reset releases 1.3 to 1.6 score references with a weight of 16
+until software writes ``WEIGHT``, where releases 1.0 to 1.2 use 4. Software
+that relies on the default must write the weight it wants after every ring
+reset.
 
 The ring ports of each instance lie on its south edge, ``ring_in_`` west of
 ``clk`` and ``ring_out_`` east of it. Between two instances the path from one
 node's clock pin to the next node's register takes the clock-to-output of
-``ring_out_`` plus the setup of ``ring_in_`` (about 0.9 ns at SS, section 7),
-which leaves the rest of the 5.0 ns period to the chip's wire and its
+``ring_out_`` plus the setup of ``ring_in_`` (about 0.95 ns at SS, section
+7), which leaves the rest of the 5.0 ns period to the chip's wire and its
 ``ring_clk`` skew between the instances.
 
 7 Port Budgets and Timing Views
@@ -268,8 +282,8 @@ Interface       Edge    Clock               Outside     Inside
 ==============  ======  ==================  ==========  ========
 
 The views present the figures below, read by ``scripts/handoff_table.py``
-from the views of release 1.3 written by ``make handoff`` in run W5
-(``build/metal/handoff/port_timing.txt``). Each is the worst over an
+from the views written by ``make status-handoff`` in run X6
+(``build/status/handoff/port_timing.txt``). Each is the worst over an
 interface's timed ports at SS and FF, in ps from the block's clock pin, at
 20 ps of clock and input slew and 5 fF outside each output. The views carry
 the design's early and late derates in their delay arcs as in their checks.
@@ -277,15 +291,15 @@ the design's early and late derates in their delay arcs as in their checks.
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 Interface       Clock         Inputs   Setup SS  Setup FF  Outputs  Out SS  Out FF  Budget  Inside
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
-``seed_``       ``clk``       62/65    -53       -70       1/1      607     381     377     566
-``fill_``       ``clk``       257/257  26        -13       1/1      552     347     519     424
-``cur_``        ``clk``       257/257  19        -20       1/1      597     368     424     519
-``res_``        ``clk``       1/1      -67       -77       116/129  606     368     472     471
-``ring_in_``    ``ring_clk``  17/17    620       295       1/1      378     187     2000    3000
-``ring_out_``   ``ring_clk``  1/1      375       178       17/17    442     221     2000    3000
-``scan_``       ``clk``       16/18    -40       -68       16/16    576     332     472     471
-``scan_ring_``  ``ring_clk``  1/1      58        27        1/1      168     93      2500    2500
-resets          both          2/2      605       288       0/0
+``seed_``       ``clk``       62/65    -31       -56       1/1      588     360     377     566
+``fill_``       ``clk``       257/257  -7        -27       1/1      577     356     519     424
+``cur_``        ``clk``       257/257  -19       -53       1/1      608     389     424     519
+``res_``        ``clk``       1/1      -71       -78       116/129  593     364     472     471
+``ring_in_``    ``ring_clk``  17/17    538       257       1/1      383     188     2000    3000
+``ring_out_``   ``ring_clk``  1/1      440       213       17/17    411     204     2000    3000
+``scan_``       ``clk``       16/18    -52       -75       16/16    557     316     472     471
+``scan_ring_``  ``ring_clk``  1/1      55        25        1/1      181     99      2500    2500
+resets          both          2/2      672       324       0/0
 ==============  ============  =======  ========  ========  =======  ======  ======  ======  ======
 
 A setup is negative where the block's clock tree is longer than the input's
@@ -293,40 +307,33 @@ path to its register. An input meets its budget when its setup, the arrival
 at the port registers of section 4 and the 28 ps of setup uncertainty together
 stay within the inside share. An output meets it when its clock-to-output less
 that arrival, plus the uncertainty, does. For ``cur_`` at SS this gives
-19 + 301 + 28 = 348 ps for the inputs and 597 - 301 + 28 = 324 ps for the
+-19 + 301 + 28 = 310 ps for the inputs and 608 - 301 + 28 = 335 ps for the
 ready output, both within 519 ps. The ports without an arc are the reserved
 bits ``seed_data[7:5]`` (unread) and ``res_data[127:115]`` (tied low), and
 ``scan_en`` and ``scan_mode``, which ``func`` holds at 0.
 
-Every port of the views of both modes was compared with the block's own
-extracted timing in that mode at SS, TT and FF by ``make metal-handoff-check``
-(run W5): each output's clock-to-output and each input's setup and hold
-agree within 1% or 5 ps, on 766 of the 786 ports at each corner in each mode.
+Every port of the views of both modes is compared with the block's own
+extracted timing in that mode at SS, TT and FF by ``make status-handoff-check``
+(run X6). Each output's clock-to-output and each input's setup and hold
+agree within 1% or 5 ps on 766 of the 786 ports at each corner in each mode.
 The 18 ports above have no arc, in ``shift`` with ``scan_en`` and
-``scan_mode`` held at 1. The early clock-to-output of ``cur_ready`` and
-``fill_ready`` is 7 to 12 ps later in ``shift`` than in ``func`` at SS. The two
-resets differ, since the block bounds them by a maximum delay from the port
-with the clock latency ignored (section 5), which a timing view cannot hold.
-The chip should take their bound from the SDC and not from the views' setup
-arcs.
+``scan_mode`` held at 1. The two resets differ, since the block bounds them by
+a maximum delay from the port with the clock latency ignored (section 5),
+which a timing view cannot hold. The chip should take their bound from the
+SDC and not from the views' setup arcs.
 
-The views of release 1.0 gave ``res_data[14]`` and ``res_data[15]`` 811 ps at
-SS against 529 ps in the block's own timing. In release 1.0, 34 output port
-nets also drove cells inside the block (the specification, section 14), among
-them the net of ``res_data[13]``, which also fed the buffers of
-``res_data[14]`` and ``res_data[15]``. When the view is written, the late arc
-of an output reached through another output's port net is timed with that net
-at its own maximum capacitance (92 fF), since a Liberty arc cannot depend on
-the load of another pin, while the early arc sees no outside load. Release 1.1
-gives every such output a buffer of its own, so that the port is the only load
-of every output port net, and its views agree with the block. The views of
-release 1.0 also left the derates out of their clock-to-output arcs, which
-the hand-off stage now adds.
+A Liberty arc cannot depend on the load of another pin. Where an output is
+reached through another output's port net, the view times its late arc with
+that net at the net's maximum capacitance (92 fF) and its early arc with no
+outside load there. In every layout of release 1.6 the port is the only load
+of each of the 167 output port nets (the specification, section 14.6.6), as
+the port load check finds, so every output arc sees its own port's load
+alone.
 
 8 Power
 =======
 
-The block's power and supply figures are given below, from run W5. The power
+The block's power and supply figures are given below, from run X6. The power
 is that of the testbench's workload run at TT (0.70 V), with every SRAM charged
 2.5 mW (the specification, section 11.2). The drops of the chip's levels add,
 so the block's own drop is counted against the chip's budget of 3% of the
@@ -335,13 +342,13 @@ supply on each rail.
 ====================================  ==========================================
 Item                                  Figure
 ====================================  ==========================================
-Run                                   W5
+Run                                   X6
 Block at TT, planned                  about 50 mW
-Block at TT, workload run             101.3 mW, of which the SRAMs 60.4 mW
-Own static drop, ``VDD``              2.74% (19.2 mV)
-Own static drop, ``VSS``              2.65% (18.6 mV)
-Share of the chip's 3% on ``VDD``     91%
-Share of the chip's 3% on ``VSS``     88%
+Block at TT, workload run             101.0 mW, of which the SRAMs 45.0 mW
+Own static drop, ``VDD``              2.62% (18.3 mV)
+Own static drop, ``VSS``              2.56% (18.0 mV)
+Share of the chip's 3% on ``VDD``     87%
+Share of the chip's 3% on ``VSS``     85%
 ====================================  ==========================================
 
 The drop is computed with the grid fed at flip-chip bumps on an assumed pitch
@@ -361,22 +368,24 @@ Every instance must be placed unmirrored, with its origin on the chip's bump
 grid so that these positions fall on the chip's ``VDD`` and ``VSS`` bumps. A
 mirrored or shifted instance puts other straps under the bumps, and its drop
 must then be computed again. The block's sign-off holds its own drop to 3% on
-each rail (the specification, section 11.2), which runs G6, E2, V5 and W5 meet. Since it
-takes about 90% of the chip's budget, the chip's own grid and bumps must keep
-their share to about 0.3% where an instance stands.
+each rail (the specification, section 11.2). Where an instance stands, the
+chip's own grid and bumps must keep their drop within the part of the 3% that
+the shares above leave.
 
 9 Spare Cells
 =============
 
-Release 1.2 holds 61 groups of spare cells for fixes made in metal alone, 732
-cells in all. Each group contains the cells of the specification, section
-14.4, with every input on the group's own tie net ``spare_gNN_tie_lo`` and no
-output connected. The groups stand on a staggered grid over the standard-cell
-area (rows 20 um apart, groups 40 um apart along a row, alternate rows offset
-by 20 um), six in each SRAM channel and more along the core's top and bottom
-rows, so that every logic cell has a whole group within 29.65 um by Manhattan
-distance to the group's farthest cell (15.82 um on average). Their places are
-those of the cells ``spare_g*`` in the final DEF. A fix is made as follows.
+``nowra_ime-status`` holds 70 groups of spare cells for fixes made in metal
+alone, 840 cells in all. Each group contains the cells of the specification,
+section 14.4, with every input on the group's own tie net ``spare_gNN_tie_lo``
+and no output connected. The groups stand on a staggered grid over the
+standard-cell area (rows 20 um apart, groups 40 um apart along a row,
+alternate rows offset by 20 um), ten in the west SRAM channel and nine in the
+east (one of each in an M6 band), and more where the grid alone leaves a cell
+out of reach, such as along the core's top and bottom rows. Every logic cell
+has a whole group within 27.97 um by Manhattan distance to the group's
+farthest cell (15.45 um on average). Their places are those of the cells
+``spare_g*`` in the final DEF. A fix is made as follows.
 
 * A spare gate is used by moving its inputs from the tie net to the signal
   nets of the fix and connecting its output, in the metal and via layers
@@ -392,11 +401,7 @@ those of the cells ``spare_g*`` in the final DEF. A fix is made as follows.
 The spares draw only leakage and are counted apart from the design's cells in
 the size, the SLVT share and the scan checks.
 
-Release 1.3 uses four gates of group 59, beside the ring node, for its fix
-(the specification, section 14.5). Its other eight cells stay tied, and 60
-groups (720 cells) remain whole for later fixes. Every logic cell then lies
-within 30.37 um of a whole group (15.89 um on average), three cells by the
-ring node beyond 30 um, and the rest of group 59 stays nearer them.
+Release 1.6 uses no spare cell, so all 70 groups are whole.
 
 10 Estimates
 ============
@@ -406,9 +411,11 @@ The SRAM has a typical view only, so the figures below rest on that view, with
 11.3 and 12.1.
 
 * Every path through an SRAM in all three timing models, and so the models'
-  minimum period (905 ps at SS, 515 ps at FF). No port arc passes through an
+  minimum period (889 ps at SS, 502 ps at FF). No port arc passes through an
   SRAM, since every SRAM input and output is registered inside the block.
-* The SRAM clock lead and the 55 ps of hold at the SRAM inputs.
+* The SRAM clock lead and the 55 ps of setup and hold at the SRAM inputs,
+  the library's 50 ps with the derate, which the constraints apply to the
+  SRAM's checks as to its delays (the specification, sections 12.1 and 12.2).
 * The block's power and drop of section 8. Each SRAM is charged 2.5 mW, the
   estimate for an SRAM accessed in every cycle (0.1 mW when idle).
 
@@ -418,24 +425,24 @@ has none. The chip merges the memory's own layout in their place.
 11 Compact Derivative
 =====================
 
-``nowra_ime-compact`` is the second layout of release 1.4. It is the netlist of
-release 1.3 laid out afresh on a 3:2 outline at 60% utilization (the
-specification, section 14.6), with the function, ports, registers, clocks,
-resets and port budgets of release 1.3. The rules of sections 3 to 10 hold for
-the derivative. Their figures are those of the layout of release 1.3, and the
-derivative's own are given in this section. Eight instances of the derivative
-take 70,076 um2 less than eight of release 1.3.
+``nowra_ime-compact`` is the netlist of release 1.6 laid out afresh on a 3:2
+outline at 60% utilization (the specification, sections 14.6 and 14.8), with
+the function, ports, registers, clocks, resets and port budgets of
+``nowra_ime-status``. The rules of sections 3 to 10 hold for the derivative.
+Their figures are those of ``nowra_ime-status``, and the derivative's own are
+given in this section. Eight instances of the derivative take 70,076 um2 less
+than eight of ``nowra_ime-status``.
 
 11.1 Outline
 ------------
 
-The outline of the derivative is given below with that of release 1.3, from
-the block's lower left corner. Both have the same macro arrangement, with
-20 um channels, and the derivative's centre region between the inner columns
-is 119.84 um wide instead of 141.28 um.
+The outline of the derivative is given below with that of ``nowra_ime-status``
+(release 1.3's), from the block's lower left corner. Both have the same macro
+arrangement, with 20 um channels, and the derivative's centre region between
+the inner columns is 119.84 um wide instead of 141.28 um.
 
 ========================  ======================================  ======================================
-Item                      Release 1.3                             Derivative
+Item                      ``nowra_ime-status``                    Derivative
 ========================  ======================================  ======================================
 Die                       316.44 x 211.68 um, 66,984 um2          295.002 x 197.370 um, 58,224.5 um2
 Core                      314.28 x 209.52 um at (1.08, 1.08)      292.842 x 195.210 um at (1.08, 1.08)
@@ -446,10 +453,9 @@ Macro rows, south edge    y = 10.66, 58.51, 106.42 and 154.27 um  y = 3.50, 51.3
 11.2 Pins
 ---------
 
-The pins keep the sides, layers, shapes and bit order of release 1.3 (section
-3). Only their spans follow the shorter edges, as given below from the
-derivative's first floorplan run. ``clk`` stays at the centre of the south
-edge and the ``fill_`` and ``seed_`` pins over the centre region.
+The pins keep the sides, layers, shapes and bit order of section 3. Only their
+spans follow the shorter edges, as given below. ``clk`` stays at the centre of
+the south edge and the ``fill_`` and ``seed_`` pins over the centre region.
 
 =======  =====  ===============================================  ======  ==========================
 Edge     Layer  Ports                                            Pins    Span along the edge
@@ -492,18 +498,17 @@ Rail      Bump centres (um)                 Bumps
 The columns stand at x = 20, 70, 120, 170, 220 and 270 um. ``VSS`` again lies
 half a pitch above ``VDD``, so the chip's bump grid serves both layouts. On
 that grid a derivative instance has its origin 11.8 um further west and
-12.5 um further north than a release 1.3 instance would, modulo the 50 um
-pitch. It must also be placed unmirrored. The block's own drop on the routed
-derivative is 2.20% on ``VDD`` and 2.50% on ``VSS`` at 100.6 mW
-(run C12), and it counts against the chip's 3% on each rail as in
-section 8.
+12.5 um further north than an instance of ``nowra_ime-status`` would, modulo
+the 50 um pitch. It must also be placed unmirrored. The block's own drop on
+the routed derivative is 2.41% on ``VDD`` and 2.65% on ``VSS`` at 101.3 mW
+(run X7), and it counts against the chip's 3% on each rail as in section 8.
 
 11.4 Views
 ----------
 
 The views of the derivative are written from its final layout into
-``build/compact/handoff/`` and are never committed. They are read as those of
-section 2 and are listed below.
+``build/compact/handoff/`` by ``make compact-handoff`` and are never
+committed. They are read as those of section 2 and are listed below.
 
 =========================  ==================================================================
 File                       Content
@@ -523,64 +528,70 @@ File                       Content
 =========================  ==================================================================
 
 The clock nominal of section 4 holds for the derivative. Its port registers
-see the clock at 295.4 to 315.0 ps at SS and 187.8 to 205.0 ps at FF, with
-insertion at most 324.1 ps and 205.0 ps (run C12). In both modes 766 of the
-786 ports agree with the block's own timing at SS, TT and FF, the two resets
-are listed as in section 7, and 18 ports have no arc. The worst
-clock-to-output per interface at SS is 633 ps on ``seed_``, 635 ps on
-``fill_``, 706 ps on ``cur_`` and 669 ps on ``res_`` (``port_timing.txt``).
+see the clock at 287.7 to 308.3 ps at SS and 185.3 to 200.9 ps at FF, with
+insertion at most 308.3 ps and 203.5 ps (run X6). In both modes
+``make compact-handoff-check`` finds 766 of the 786 ports in agreement with
+the block's own timing at SS, TT and FF, the two resets listed as in section
+7, and 18 ports without an arc. The worst clock-to-output per interface at SS
+is 703 ps on ``seed_``, 563 ps on ``fill_``, 628 ps on ``cur_`` and 599 ps on
+``res_`` (``port_timing.txt``).
 
 The derivative's spare groups follow section 9 and the specification, section
-14.6.7. It has 52 groups, and every logic cell lies within 28.00 um of a whole
-group.
+14.6.7. It has 54 groups, and every logic cell lies within 28.00 um of a whole
+group (14.81 um on average).
 
 12 1.2 GHz Grade
 ================
 
-``nowra_ime-fast`` is the layout of release 1.5. It has the function, ports,
-registers, resets and port budgets of release 1.3, cycle for cycle, with
-``clk`` at 833 ps (1.2 GHz) in ``func`` (the specification, section 14.7).
-``ring_clk`` and scan shift are as in section 4. The grade takes release
-1.3's place on the chip with no change to the chip's floorplan or bumps, and
-the rules of sections 3 to 10 hold for it. Only the items below differ.
+``nowra_ime-fast`` is release 1.6's RTL with the grade's patch, synthesized
+and laid out afresh. It has the function, ports, registers, resets and port
+budgets of ``nowra_ime-status``, cycle for cycle, with ``clk`` at 833 ps
+(1.2 GHz) in ``func`` (the specification, sections 14.7 and 14.8).
+``ring_clk`` and scan shift are as in section 4. The grade can take the place
+of ``nowra_ime-status`` on the chip with no change to the chip's floorplan or
+bumps, and the rules of sections 3 to 10 hold for it. Only the items below
+differ.
 
-12.1 Swapping the grade for release 1.3
----------------------------------------
+12.1 Swapping the grade for ``nowra_ime-status``
+------------------------------------------------
 
-The chip must know the following when it places the grade where release 1.3
-stood.
+The chip must know the following when it places the grade where
+``nowra_ime-status`` stands.
 
 * The outline, the signal pins (places, layers, sides and bit order) and the
-  bump lattice of section 8 are release 1.3's. The abstract's check against
-  release 1.3's passes on its header, outline and all 788 signal pins.
-* Each supply pin has release 1.3's 28 pieces and 4 more, on the extra M9
-  strap of the grid under the same bumps (``VDD`` at x = 50.5 to 51.5 um
-  under the column at x = 58.2 um, ``VSS`` at x = 265.1 to 266.1 um under
-  the column at x = 258.2 um). The chip's bump vias must land on these
+  bump lattice of section 8 are those of ``nowra_ime-status``. The check of
+  the grade's abstract against that of ``nowra_ime-status``
+  (``make fast-lef-check``) passes on its header, outline and all 788 signal
+  pins.
+* Each supply pin has the 28 pieces of ``nowra_ime-status`` and 4 more, on
+  the extra M9 strap of the grid under the same bumps (``VDD`` at x = 50.5 to
+  51.5 um under the column at x = 58.2 um, ``VSS`` at x = 265.1 to 266.1 um
+  under the column at x = 258.2 um). The chip's bump vias must land on these
   pieces too.
 * ``clk`` is timed at 833 ps, and the neighbours' budgets stay in ps as in
-  section 3, so the ports' own figures change (section 12.2). The scan ports
+  section 7, so the ports' own figures change (section 12.2). The scan ports
   are timed at 417 ps in ``func``, half the period.
-* The block draws about 13% more dynamic power. Its own drop is 2.60% on ``VDD`` and 2.86% on ``VSS`` at
-  112.3 mW (run H14), with every SRAM charged 2.83 mW, and it counts against the
-  chip's 3% on each rail as in section 8.
-* ``REVISION`` reads 0x13, as in release 1.3, since the function is the same.
-  The grade has its own spare groups (70), placed by the spare stage of
-  release 1.2 on its routed layout.
+* The block draws about 13% more dynamic power. Its own drop is 2.60% on
+  ``VDD`` and 2.69% on ``VSS`` at 112.6 mW (run X6), with every SRAM charged
+  2.83 mW, and it counts against the chip's 3% on each rail as in section 8.
+* ``REVISION`` reads 0x16, as on ``nowra_ime-status``, since the function is
+  the same. The grade has its own spare groups (71), placed by the spare stage
+  of release 1.2 on its routed layout.
 
 12.2 Views
 ----------
 
 The views of the grade are written from its final layout into
-``build/fast/handoff/``, with the files of section 11.4, and are never
-committed. The ``func`` timing models are written from the grade's own
-constraints, so ``clk`` is at 833 ps. The port registers see the clock at
-285.5 to 312.4 ps at SS and 186.1 to 202.5 ps at FF, with insertion at most
-317.9 ps and 203.9 ps and skew 71.3 ps and 48.8 ps. In both modes 766 of the
-786 ports agree with the block's own timing at SS, TT and FF, the two resets
-are listed as in section 7, and 18 ports have no arc. The worst
-clock-to-output per interface at SS is 566 ps on ``seed_``, 519 ps on
-``fill_``, 584 ps on ``cur_`` and 550 ps on ``res_`` (``port_timing.txt``).
+``build/fast/handoff/`` by ``make fast-handoff``, with the files of section
+11.4, and are never committed. The ``func`` timing models are written from
+the grade's own constraints, so ``clk`` is at 833 ps. The port registers see
+the clock at 276.2 to 300.3 ps at SS and 178.7 to 194.6 ps at FF, with
+insertion at most 305.2 ps and 196.4 ps and skew 70.3 ps and 50.0 ps
+(run X6). In both modes ``make fast-handoff-check`` finds 766 of the 786
+ports in agreement with the block's own timing at SS, TT and FF, the two
+resets listed as in section 7, and 18 ports without an arc. The worst
+clock-to-output per interface at SS is 609 ps on ``seed_``, 509 ps on
+``fill_``, 576 ps on ``cur_`` and 540 ps on ``res_`` (``port_timing.txt``).
 
 13 Not Checked
 ==============
@@ -592,8 +603,12 @@ Item                                                Reason
 ==================================================  ==================================================================
 Models against flat timing of an instance in the    no chip top exists yet
 chip
-Abstract in a chip placement, route or DRC          no chip top exists yet. The abstract was read back by OpenROAD,
-                                                    and its signal pins were checked against the final DEF.
+Abstract in a chip placement, route or DRC          no chip top exists yet. The signal pins of each abstract are
+                                                    checked against its final DEF when the views are written.
+Die, pins, macros, rows and grid of                 no target of make compares them. The placed DEFs of
+``nowra_ime-status`` against release 1.3            ``nowra_ime-status`` and release 1.0, whose die, pins, macros,
+                                                    rows and grid release 1.3 kept, were compared once by hand
+                                                    and agree text for text.
 Antenna rules at the block's pins                   ASAP7 has no antenna rules, so the abstract carries no antenna
                                                     figures
 Parasitic corners                                   the kit has one set of extraction rules

@@ -177,17 +177,17 @@ Release 1.0 does not store ``CONTROL`` bits 7 to 1. They read as zero, and a
 write returns them as zero, whatever was written. A read of ``CONTROL`` in
 release 1.1 returns the bias as written.
 
-``REVISION`` reads 0x13 in release 1.3 and 0x12 in release 1.2. It is fixed in
-the layout, so a write is ignored and its reply carries ``REVISION``, and the
-ring reset has no effect on it. Releases 1.0 and 1.1 have no ``REVISION`` and
-read zero at address 3, so software can tell them from release 1.2 and later.
-A release that changes metal alone may change ``REVISION``, as release 1.3
-does.
+``REVISION`` reads 0x16 in release 1.6, 0x13 in release 1.3 and 0x12 in
+release 1.2. It is fixed in the layout, so a write is ignored and its reply
+carries ``REVISION``, and the ring reset has no effect on it. Releases 1.0 and
+1.1 have no ``REVISION`` and read zero at address 3, so software can tell them
+from release 1.2 and later. A release that changes metal alone may change
+``REVISION``, as release 1.3 does.
 
-The ring reset sets ``WEIGHT`` to 16 in release 1.3 and to 4 in releases 1.0
-to 1.2, and the core takes that weight with the other defaults. A reference
-that starts after a ring reset and before software writes the weight is scored
-with the default.
+The ring reset sets ``WEIGHT`` to 16 in releases 1.3 and 1.6 and to 4 in
+releases 1.0 to 1.2, and the core takes that weight with the other defaults. A
+reference that starts after a ring reset and before software writes the weight
+is scored with the default.
 
 4 Order Rules and Shared Resources
 ==================================

@@ -476,7 +476,7 @@ Address  Name          Access  Default  Content
 0        ``WEIGHT``    RW      16       vector-cost weight, 8 bits
 1        ``CONTROL``   RW      1        enable and ``FIELD_BIAS``
 2        ``STATUS``    RO      0        completed references, modulo 256
-3        ``REVISION``  RO      0x13     function release, fixed in the layout
+3        ``REVISION``  RO      0x16     function release, fixed in the layout
 =======  ============  ======  =======  ===============================================
 
 The fields of ``CONTROL`` are given below.
@@ -507,19 +507,19 @@ The fields of ``REVISION`` are given below.
 Bits   Field    Access  Value  Content
 =====  =======  ======  =====  ==========================================
 7:4    major    RO      1      major number of the function release
-3:0    minor    RO      3      minor number of the function release
+3:0    minor    RO      6      minor number of the function release
 =====  =======  ======  =====  ==========================================
 
 ``REVISION`` holds no state. Its bits come from tie cells (section 14.3), so a
 write to it is ignored and its reply carries ``REVISION``, and neither reset
 affects it. Releases 1.0 and 1.1 have no ``REVISION`` and read zero at address
 3, so software can tell them from release 1.2 and later. Release 1.2 reads
-0x12.
+0x12, and release 1.3 and its layouts of releases 1.4 and 1.5 read 0x13.
 
 ``REVISION`` numbers the release of the function that software sees, not the
-layout that carries it. Release 1.4 has two layouts of the function of release
-1.3, the layout of release 1.3 and the compact derivative (section 14.6), and
-both read 0x13.
+layout that carries it. Release 1.6 has three layouts of its function, on
+release 1.3's outline, the compact derivative (section 14.6) and the 1.2 GHz
+grade (section 14.7), and all three read 0x16 (section 14.8).
 
 7.2 Packets
 -----------
@@ -594,6 +594,8 @@ weight through the configuration request, so every reference after the reset
 uses the value last written. After a ring reset alone the registers read their
 defaults (``FIELD_BIAS`` reads 0), the core takes the defaults, and ``STATUS``
 reads 0 until the status handshake completes and then the core's count. The
+ring takes the first status toggle that it samples after its reset as seen and
+does not load the held word, which can hold a count sent before the reset. The
 core takes the default weight and bias only through the held words, so a
 reference that starts before the copy uses the earlier ones. Each handshake
 completes within 12 cycles of ``ring_clk`` in ``func``, counted from the
@@ -925,10 +927,9 @@ not exceed 25% of the cells.
 
 The block is signed off against the targets below. A check named in the last
 column is either a check of the sign-off command or one of the project's own
-checks, which run with ``make own-checks`` apart from the four-state check
-(``make xcheck``). The clock report measures the final layout with its
-extracted parasitics at SS and FF, and the floorplan check reads both the
-placed and the final DEF.
+checks, which run with ``make status-own-checks`` on the release 1.6 layout.
+The clock report measures the final layout with its extracted parasitics at SS
+and FF, and the floorplan check reads both the placed and the final DEF.
 
 ==========================  ====================================================  ========================================
 Target                      Value                                                 Check
@@ -1001,10 +1002,13 @@ database of release 1.2. Release 1.4 keeps the layout of release 1.3 and adds
 a second, smaller layout of the same function, laid out afresh from the
 netlist of release 1.3 (section 14.6). Release 1.5 adds a speed grade of
 release 1.3's function at 1.2 GHz on release 1.3's outline, synthesized from
-its RTL with one more patch and laid out afresh (section 14.7). The RTL of
-each ECO is a patch applied by make to a copy, after those of the releases
-before it, so the RTL and flow of the earlier releases stay unchanged and
-their databases still rebuild from the same checkout.
+its RTL with one more patch and laid out afresh (section 14.7). Release 1.6
+mends the status crossing after a ring reset, gives the SRAM's setup and
+hold checks their 10%, and lays out all three layouts afresh from its netlist
+(section 14.8). The RTL of each release is a patch applied by make to a copy,
+after those of the releases before it. The layouts of releases 1.0 to 1.5,
+with the ECO, spare and metal stages that made them, are no longer built, and
+the release record names the commit at which they rebuild.
 
 14.1 Release 1.1
 ----------------
@@ -1221,8 +1225,11 @@ Release 1.4 has two layouts of the function of release 1.3. One is the layout
 of release 1.3, unchanged. The other, ``nowra_ime-compact``, is the netlist of
 release 1.3 laid out afresh on a smaller outline, with its own floorplan,
 grid, clock tree, spares, sign-off and hand-off views. The chip carries eight
-instances, so the area of one instance counts eight times. Releases 1.0 to 1.3
-keep their RTL, flow and layouts.
+instances, so the area of one instance counts eight times. From release 1.6
+the derivative is laid out from the release 1.6 netlist by the same flow
+(section 14.8). The rules of sections 14.6.1 to 14.6.8 hold for that layout,
+while their figures are those of the release 1.4 layout, and section 14.8
+gives the release 1.6 layout's.
 
 The derivative has the ports, macro arrangement, pin sides and layers,
 channel width, clocks, modes and budgets of release 1.3. Only the items of
@@ -1521,7 +1528,12 @@ every port, and release 1.3's die, pins and bump lattice, so that it takes
 release 1.3's place on the chip. Its RTL is that of release 1.3 with one more
 patch, ``eco/fast_rtl.patch``, and it is synthesized and laid out afresh
 through the whole flow with settings of its own (``fast/settings.tcl``).
-Releases 1.0 to 1.4 keep their RTL, flow and layouts.
+From release 1.6 the grade's RTL is release 1.6's with the same patch, laid
+out by the same flow (section 14.8). Where the sections below name release
+1.3's function, RTL, units or netlist as the grade's reference, release
+1.6's applies, whose units are release 1.3's apart from the configuration
+crossing and the revision. Their figures are those of the release 1.5
+layout, and section 14.8 gives the release 1.6 layout's.
 
 14.7.1 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1855,3 +1867,76 @@ Spares              as section 14.7.7                                     spares
 Global route        counted as for release 1.0 before detailed routing    route log, listed
 overflow            (38 edges); detailed routing starts with no more
 ==================  ====================================================  ========================================
+
+14.8 Release 1.6
+----------------
+
+Release 1.6 mends the status crossing after a ring reset and gives the
+SRAM's setup and hold checks the derate of section 12.1. Its function is
+carried by three layouts, each laid out afresh from its netlist: one on
+release 1.3's outline at 943 ps (``nowra_ime-status``), the compact derivative
+of section 14.6 and the 1.2 GHz grade of section 14.7, whose RTL is release
+1.6's with the grade's patch. Releases 1.3 and 1.6 differ as given below.
+
+====================================  ==========================================  ==========================================
+Item                                  Release 1.3                                 Release 1.6
+====================================  ==========================================  ==========================================
+``STATUS`` after a ring reset alone   can read a count sent before the reset      reads 0 until the status handshake
+                                      until the status handshake completes        completes, then the core's count
+
+``REVISION``                          0x13                                        0x16
+
+SRAM setup and hold as timed          50 ps, the library's, at every corner       55 ps at every corner (section 12.1)
+====================================  ==========================================  ==========================================
+
+A ring reset clears the ring's status seen flop and its synchronizer of the
+core's status toggle, but not the core's toggle or held count. Where the two
+differed, release 1.3 loaded the held count two ``ring_clk`` edges after the
+release, and the count that the status request asks for followed about three
+cycles later. In release 1.6 a two-bit counter, ``ring_status_wait``, counts
+the first three ``ring_clk`` edges after a ring reset, and the ring loads the
+held word only from the fourth. The seen flop still follows the
+synchronizer, so the acknowledgement returns and the core answers the status
+request with the current count. A send of the core that reaches the ring
+after the third edge is loaded as before. The core side, the configuration
+crossing and every other reset rule are those of release 1.3.
+
+The constraints derate the SRAM's setup and hold checks by 10% (early and
+late), which every stage of the three layouts, their repairs and their
+sign-off read. The layouts of releases 1.0 to 1.5 were timed against the
+library's 50 ps.
+
+The layout on release 1.3's outline is made by release 1.0's flow with
+release 1.3's core (section 9.1), the output port stage of section 14.6.6
+and the spare stage of section 14.6.7, which puts the revision pairs back at
+0x16. Its die, macros, pins, grid and bumps are those of release 1.3, so it
+takes release 1.3's place on the chip, and it is signed off against the
+targets of section 13. Unlike release 1.3 it is not a metal-only change of
+release 1.2: every mask is new.
+
+The three layouts of release 1.6 gave the figures below in run X6, the
+``make signoff`` of the release from a clean checkout, and the derivative's
+sign-off figures in run X7 on the same build (the release record, section
+9). Slack is the worst over both modes and every corner, and the
+drop is that of the workload at 943 ps (833 ps for the grade), with the SRAM
+charged as in sections 11.2 and 14.7.5.
+
+==========================  ========================  ========================  ========================
+Figure                      On release 1.3's outline  Compact derivative        1.2 GHz grade
+==========================  ========================  ========================  ========================
+Setup / hold slack          +62.5 / +1.5 ps           +69.7 / +8.4 ps           +30.8 / +12.0 ps
+
+Clock insertion, SS / FF    332.0 / 206.7 ps          308.3 / 203.5 ps          305.2 / 196.4 ps
+
+Skew, SS / FF               78.3 / 45.7 ps            65.5 / 49.3 ps            70.3 / 50.0 ps
+
+Port registers at SS        286.3 to 319.4 ps         287.7 to 308.3 ps         276.2 to 300.3 ps
+
+Drop, VDD / VSS             2.62% / 2.56%             2.41% / 2.65%             2.60% / 2.69%
+
+Power of the workload       101.0 mW                  101.3 mW                  112.6 mW
+
+Spare groups, reach         70, 27.97 um              54, 28.00 um              71, 27.97 um
+
+Global route overflow       21 gcell edges            102 gcell edges           122 gcell edges
+==========================  ========================  ========================  ========================

@@ -135,6 +135,34 @@ H15   release bars of nowra_ime-fast on     routed, GDS       +17 ps    0       
 X5    release 1.5, commit 2fb0c7d, make     routed, GDS       +17 ps    0        +13 ps   91 edges        0      34,766 um2  release, section 8
       signoff of the six layouts from a
       clean checkout; figures of the grade
+N1    release 1.6 on release 1.3's          routed, GDS       +67 ps    0        +12 ps   21 edges        -      -           status, section 4.1
+      outline
+N2    trunk aimed 26 ps above the port      routed, GDS       +29 ps    0        +11 ps   24 edges        -      -           status, sections 4.1, 4.2
+      registers' nominal
+N3    compact derivative, release 1.6       route             -         -        -        114 edges       1      -           status, section 4.3
+N4    N3 with six reroute rounds            spares            -         -        -        114 edges       -      -           status, section 4.3
+N5    grid spare groups searched to 24 um   spares            -         -        -        114 edges       -      -           status, section 4.3
+N6    1.2 GHz grade, release 1.6 RTL        routed, GDS       +36 ps    0        +11 ps   99 edges        -      -           status, section 3
+N7    N6 after the settings of N2           routed, GDS       +36 ps    0        +11 ps   99 edges        -      -           status, section 4
+N8    port buffers held from the repairs;   routed, GDS       +63 ps    0        +2 ps    21 edges        1      -           status, sections 4.2, 6
+      whole sign-off: one V0 fault
+N9    compact with the held port buffers    spares            +61 ps    0        +12 ps   102 edges       -      -           status, section 4.3
+N10   spare pins 90 nm from cells' pins     routed, GDS       +61 ps    0        +13 ps   102 edges       0      -           status, section 4.3
+N11   grade with the held port buffers;     routed, GDS       +28 ps    0        +12 ps   122 edges       2      -           status, section 6
+      sign-off DRC: two V0 faults
+N12   N8 with the V0 fault's net routed     routed, GDS       +63 ps    0        +1 ps    21 edges        0      -           status, section 6
+      again by the finish stage
+N13   N11 with the V0 faults' nets routed   routed, GDS       +31 ps    0        +12 ps   122 edges       0      -           status, section 6
+      again by the finish stage
+X6    release 1.6, commit d6d435e, make     routed, GDS       +63 ps    0        +1 ps    21 edges        0      -           status, section 6;
+      signoff of the three layouts from a                                                                                    release, section 9
+      clean checkout with the record;
+      figures of the layout on release
+      1.3's outline
+X7    sign-off of the derivative on the     routed, GDS       +70 ps    0        +8 ps    102 edges       0      -           status, section 6
+      build of run X6, corrected
+      configuration, with the record
+X8    aligner proof on the build of run X6  -                 -         -        -        -               -      -           status, section 6
 ====  ====================================  ================  ========  =======  =======  ==============  =====  ==========  ===========================
 
 Overflow is counted by global routing with the flow's 25% capacity reduction
@@ -155,3 +183,9 @@ overflow is that of ``make spares-congestion``. The area of the placement and ro
 standard cells. In run F1 the sign-off's slack is the worst over every mode
 and corner, and DRC counts the markers of rules that stock blocks do not
 break.
+
+In runs N1, N2, N6 to N8, N12, N13, X6 and X7 slack and hold are the
+sign-off's, worst over every mode and corner, and in the other N runs the
+flow's own figures after the finish stage. Overflow is the count before detailed routing. DRC
+counts the sign-off deck's faults in runs N8, N10 to N13, X6 and X7 and the
+router's markers in run N3.

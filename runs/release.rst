@@ -452,3 +452,32 @@ The make files of releases 1.1 to 1.4 no longer read two rules for one file.
 A dry run of every target that ``make signoff`` names, and of the makes that
 their recipes start, prints the same commands as before and none of the 198
 "overriding recipe" lines, nor those of the derivative.
+
+9 Release 1.6
+=============
+
+Release 1.6 mends the status crossing after a ring reset, reads 0x16 in
+``REVISION`` and gives the SRAM's setup and hold checks their 10%
+(``runs/status.rst``). Its function is carried by three layouts, each laid
+out afresh from its netlist: ``nowra_ime-status`` on release 1.3's outline,
+the compact derivative and the 1.2 GHz grade. They replace the layouts of
+releases 1.3 to 1.5 in the build, in CI and in ``make signoff``.
+
+The layouts of releases 1.0 to 1.5, the ECO, spare and metal stages that
+made them and their sign-off configurations stay in the tree, but the flow
+and constraints that they read changed in this release (the tree stage's
+port buffers and aim, the SRAM's check derate), so they no longer give the
+released layouts at later commits. Commit ``231a4a3`` rebuilds and signs
+off all six with ``make signoff``, as run X5 did at ``2fb0c7d``.
+
+Run X6 built the three layouts from a clean checkout of ``d6d435e`` with
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``, which also wrote their
+record rows (``runs/status.rst``, section 6). The sign-off of the layout on
+release 1.3's outline passed there, and that of the grade passed too, 28 checks each. The
+derivative's configuration still named release 1.3's design, so its run was
+stopped and run X7 signed off the same layout after the fix (SIGNOFF PASS,
+28 passed), and the aligner proof, which needs cvc5, ran once the package
+was installed (run X8). CI passed on a clean checkout of ``1da26a5`` in
+1,351 s, on seven cores beside run X6. The commits after ``d6d435e`` change
+the derivative's configuration, the faulty copies of the spare checks and
+the documents, and no layout.
