@@ -185,7 +185,8 @@ block boundary and every reference in flight is dropped. Every ready and valid
 output falls within two periods of its clock after the reset input, counting
 the outside delay of its interface. A source may offer its first transfer in
 the first cycle after release and must hold it until the ready output rises,
-which happens within 4 cycles.
+which happens within 4 cycles, and for ``fill_ready`` within 4 cycles of the
+transfer of its reference's seed.
 
 ``ring_rst_n`` resets the whole register ring, so it goes to all eight
 instances and the controller together. Packets in flight anywhere on the ring

@@ -550,29 +550,27 @@ bits, from the ring node's ``enable`` and ``field_bias`` registers, and the
 bias reaches ``clk`` by no other path. In release 1.0 only the enable crosses,
 since bits 7 to 1 are constant.
 
-==================================  ========================================================================
-Event                               Action
-==================================  ========================================================================
-Register write                      The ring flips the configuration toggle with the new words.
+================================================  ========================================================================
+Event                                             Action
+================================================  ========================================================================
+Register write                                    The ring flips the configuration toggle with the new words.
 
-First ``ring_clk`` cycle after a    The ring flips the configuration toggle, so the core takes the defaults,
-ring reset                          and flips the status request toggle.
+First ``ring_clk`` cycle after a ring reset       The ring flips the configuration toggle, so the core takes the defaults,
+                                                  and flips the status request toggle.
 
-Configuration request toggle        The ring flips the configuration toggle.
-changes in the ring
+Configuration request toggle changes in the ring  The ring flips the configuration toggle.
 
-Completed reference                 The core increments the count. Once the ring has acknowledged the last
-                                    status toggle, the core copies the count to the held word and flips the
-                                    toggle. References completed meanwhile are sent together.
+Completed reference                               The core increments the count. Once the ring has acknowledged the last
+                                                  status toggle, the core copies the count to the held word and flips the
+                                                  toggle. References completed meanwhile are sent together.
 
-Status request toggle changes       The core sends the count as for a completed reference.
-in the core
+Status request toggle changes in the core         The core sends the count as for a completed reference.
 
-Core reset                          Clears the count and both core toggles. The core ignores toggle changes
-                                    for 3 cycles after release, then flips the configuration request toggle
-                                    once it is acknowledged. It sends the count (0) 24 cycles after release,
-                                    when any toggle change cut by the reset has left the ring's synchronizer.
-==================================  ========================================================================
+Core reset                                        Clears the count and both core toggles. The core ignores toggle changes
+                                                  for 3 cycles after release, then flips the configuration request toggle
+                                                  once it is acknowledged. It sends the count (0) 24 cycles after release,
+                                                  when any toggle change cut by the reset has left the ring's synchronizer.
+================================================  ========================================================================
 
 The ring returns the status and configuration request toggles that it has
 seen to the core through two-flop synchronizers, as acknowledgements. The core
@@ -1085,8 +1083,8 @@ Write to register 3    ignored, the reply carries zero             ignored, the 
 
 Ring reset             register 3 reads zero                       no effect on ``REVISION``
 
-Tie cells of           none                                        8 pairs in ``ime_revision``
-``REVISION``                                                       (section 14.3)
+Tie cells              none                                        8 pairs in ``ime_revision``
+                                                                   (section 14.3)
 
 Spare cells            none                                        groups of 12 cells (section 14.4)
 =====================  ==========================================  ==========================================
@@ -1167,8 +1165,7 @@ stay near that vector unless the picture clearly favours another.
 =====================  ==========================================  ==========================================
 Item                   Release 1.2                                 Release 1.3
 =====================  ==========================================  ==========================================
-``WEIGHT`` after a     4                                           16
-ring reset
+``WEIGHT`` default     4                                           16
 
 ``REVISION``           0x12                                        0x13
 =====================  ==========================================  ==========================================
@@ -1671,7 +1668,7 @@ Mode decision
 
 No change adds a cycle anywhere, moves a ready, or changes when a result is
 offered. The registers that the patch adds, moves or removes are named in the
-equivalence proof's setup (``fast/equiv_registers.txt``) with their reasons.
+equivalence proof's setup (``fast/equiv/registers.txt``) with their reasons.
 
 14.7.4 Outline and area
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1864,8 +1861,8 @@ Output ports        each port the only load of its net                    port s
 
 Spares              as section 14.7.7                                     spares check
 
-Global route        counted as for release 1.0 before detailed routing    route log, listed
-overflow            (38 edges); detailed routing starts with no more
+Route overflow      counted as for release 1.0 before detailed routing    route log, listed
+                    (38 edges); detailed routing starts with no more
 ==================  ====================================================  ========================================
 
 14.8 Release 1.6
